@@ -208,8 +208,12 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_FLOW) cts
 
+# The kit has no diode cell, so the flow's antenna repair after detailed
+# routing can only check: it ran the full check three times at top-route-03
+# (about 25 minutes each, no violation). The one check that writes the
+# report stays.
 top-route: top-cts
-	$(TOP_FLOW) route
+	$(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 route
 
 top-final: top-route
 	$(TOP_FLOW) finish

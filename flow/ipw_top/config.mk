@@ -17,6 +17,8 @@ export SYNTH_HDL_FRONTEND = slang
 BANK_VIEWS ?= build/flow/ipw_bank/results/asap7/ipw_bank/base
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/ipw_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/ipw_bank_slow.lib
+# The GDS merge takes the routed bank's layout; only the final stage reads it.
+export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
 
 # Corners
 export CORNER = WC
