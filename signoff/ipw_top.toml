@@ -50,3 +50,22 @@ reason = "scan chains are stitched in the layout; the RTL declares the ports and
 [[fault]]
 patch = "tests/faults/axi_enable_off_edge.patch"
 fails = "bench"
+
+# Port bits that the AXI4-Lite protocol leaves fixed or unused here
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses (interface, registers), so the byte offset is not decoded"
+
+# The scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank_*.scan_in"]
+modes = ["func"]
+reason = "with scan_en held at 0 every scan multiplexer takes its functional input, so the scan inputs, which the func SDC leaves untimed, reach no flop; shift mode times them against clk"
