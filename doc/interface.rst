@@ -160,7 +160,9 @@ acceptance of a write until its response has been taken, and
 ``s_axi_arready`` stays low until the read data has been taken. The address
 and the data of a write may be accepted in either order. A register is
 written in the ``s_axi_aclk`` cycle after both have been accepted, and
-``s_axi_bvalid`` rises in the same cycle.
+``s_axi_bvalid`` rises in the same cycle. ``s_axi_rvalid`` rises with the
+read data on the second ``s_axi_aclk`` edge after the one that accepts the
+read address.
 
 Ingress behaviour
 -----------------

@@ -258,6 +258,16 @@ Changes after the freeze, each with its reason:
   one eight-input OR a bit, and the return then crossed the middle of the
   spine about 900 times, where the top's global routing overflowed
   (runs/top-route-02.rst).
+* The AXI4-Lite read takes one more ``clk_axi`` cycle. The core copies the
+  read address, and the rewrite table's row select decoded from it, on the
+  ``clk`` edge where ``clk_axi`` falls, and loads the read register on the
+  next ``clk_axi`` edge; the AXI4-Lite side takes the data one cycle later.
+  Every path of the read is then one ``clk`` cycle from a register. With one
+  corner loaded, as sign-off times it, the read from the AXI4-Lite address
+  flops through the table's 32-row multiplexer into the read register had
+  missed by 1.2 ns on the routed top of top-route-03, and still by 313 ps
+  after the tree and its repair once ``clk_axi`` was balanced against
+  ``clk`` (runs/top-route-04.rst).
 
 Top pipeline
 ------------

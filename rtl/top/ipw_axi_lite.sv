@@ -1,7 +1,8 @@
 // AXI4-Lite slave on clk_axi. It takes one write and one read at a time and
 // hands an accepted write to the core domain by a toggle, which the core
 // commits one clk edge later. Read data comes from a core-domain register
-// that is loaded half an AXI4-Lite cycle after the address is taken.
+// that is loaded one AXI4-Lite cycle after the address is taken, from a
+// core copy of the address taken half a cycle after it.
 module ipw_axi_lite (
   input  logic clk_axi,
   input  logic axi_hold,
@@ -31,6 +32,7 @@ module ipw_axi_lite (
   output logic [31:0] write_data,
   output logic write_ok,
   output logic [9:0] read_word,
+  output logic read_pending,
   input  logic [31:0] read_data,
   input  logic read_error
 );
@@ -47,7 +49,7 @@ module ipw_axi_lite (
   logic address_held;
   logic data_held;
   logic strobes_full;
-  logic read_pending;
+  logic read_done;
 
   logic accept_address;
   logic accept_data;
@@ -125,18 +127,25 @@ module ipw_axi_lite (
   end
 
   // read channel
+  // The core copies the address on the clk edge halfway through the cycle
+  // after it is taken, and loads the read register on the next clk_axi
+  // edge, while read_pending is high. The data is taken one cycle later,
+  // while read_done is high, so every path from the address to the data is
+  // one clk cycle long.
   assign accept_read = s_axi_arvalid && arready;
-  assign rvalid_next = read_pending || (rvalid && !s_axi_rready);
+  assign rvalid_next = read_done || (rvalid && !s_axi_rready);
 
   always_ff @(posedge clk_axi) begin
     if (!axi_rst_n) begin
       read_pending <= 1'b0;
+      read_done <= 1'b0;
       rvalid <= 1'b0;
       arready <= 1'b0;
     end else begin
       read_pending <= accept_read;
+      read_done <= read_pending;
       rvalid <= rvalid_next;
-      arready <= !accept_read && !rvalid_next;
+      arready <= !accept_read && !read_pending && !rvalid_next;
     end
   end
 
@@ -144,7 +153,7 @@ module ipw_axi_lite (
     if (accept_read) begin
       read_word <= s_axi_araddr[11:2];
     end
-    if (read_pending) begin
+    if (read_done) begin
       s_axi_rdata <= read_data;
       s_axi_rresp <= read_error ? SLVERR : OKAY;
     end

@@ -13,6 +13,7 @@ module ipw_registers
   input  logic [31:0] write_data,
   input  logic write_ok,
   input  logic [9:0] read_word,
+  input  logic read_pending,
   output logic [31:0] read_data,
   output logic read_error,
 
@@ -71,6 +72,7 @@ module ipw_registers
   logic [NUM_BANKS-1:0][BODY_INDEX_W:0] free_body;
   logic [NUM_BANKS-1:0][HEAD_INDEX_W:0] free_head;
   logic [7:0][31:0] free_word;
+  logic [9:0] read_address;
   logic [31:0] read_value;
   logic read_mapped;
 
@@ -104,9 +106,20 @@ module ipw_registers
   assign table_write = write_rewrite && write_word[0];
   assign table_write_dest = write_word[5:1];
   assign table_write_entry = {write_data, staging};
-  always_comb begin
-    for (int d = 0; d < DEST_W; d++) begin
-      table_read_select[d] = (read_word[5:1] == DEST_NUM_W'(d));
+
+  // read address
+  // The address from the AXI4-Lite side is copied on the clk edge where
+  // clk_axi falls, half a cycle after it is taken, together with the rewrite
+  // table's row select decoded from it. Its paths into the read register,
+  // through the table's 32-row multiplexer, then have a whole clk cycle
+  // that starts at a core register; from the AXI4-Lite address flops they
+  // missed by 313 ps after the tree and its repair.
+  always_ff @(posedge clk) begin
+    if (clk_axi_high) begin
+      read_address <= read_word;
+      for (int d = 0; d < DEST_W; d++) begin
+        table_read_select[d] <= (read_word[5:1] == DEST_NUM_W'(d));
+      end
     end
   end
 
@@ -190,12 +203,12 @@ module ipw_registers
   always_comb begin
     read_value = '0;
     read_mapped = 1'b1;
-    if (read_word[9:6] == 4'b0001) begin
-      read_value = read_word[0] ? table_read_entry[63:32] : table_read_entry[31:0];
-    end else if (read_word[9:3] == 7'b0000010) begin
-      read_value = free_word[read_word[2:0]];
+    if (read_address[9:6] == 4'b0001) begin
+      read_value = read_address[0] ? table_read_entry[63:32] : table_read_entry[31:0];
+    end else if (read_address[9:3] == 7'b0000010) begin
+      read_value = free_word[read_address[2:0]];
     end else begin
-      case (read_word)
+      case (read_address)
         WORD_ID: read_value = ID_VALUE;
         WORD_CTRL: read_value[0] = ingress_enable;
         WORD_STATUS: read_value[3:0] = {release_empty, desc_empty, packet_open, core_ready};
@@ -209,11 +222,12 @@ module ipw_registers
     end
   end
 
-  // We load the read register only on clk edges where clk_axi falls. The
-  // AXI4-Lite flops then sample a value that is half a cycle old, in
-  // simulation and in silicon alike.
+  // We load the read register on the clk edge where clk_axi rises at the
+  // end of the cycle after the address is taken, while read_pending is
+  // still high, and hold it otherwise. The AXI4-Lite flops take it one
+  // cycle later, when it cannot change, in simulation and in silicon alike.
   always_ff @(posedge clk) begin
-    if (clk_axi_high) begin
+    if (!clk_axi_high && read_pending) begin
       read_data <= read_value;
       read_error <= !read_mapped;
     end

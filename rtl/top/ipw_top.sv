@@ -199,6 +199,7 @@ module ipw_top
   logic [31:0] write_data;
   logic write_ok;
   logic [9:0] read_word;
+  logic read_pending;
   logic [31:0] read_data;
   logic read_error;
   logic table_write;
@@ -530,6 +531,7 @@ module ipw_top
     .write_data(write_data),
     .write_ok(write_ok),
     .read_word(read_word),
+    .read_pending(read_pending),
     .read_data(read_data),
     .read_error(read_error)
   );
@@ -544,6 +546,7 @@ module ipw_top
     .write_data(write_data),
     .write_ok(write_ok),
     .read_word(read_word),
+    .read_pending(read_pending),
     .read_data(read_data),
     .read_error(read_error),
     .ingress_enable(ingress_enable),
