@@ -209,9 +209,11 @@ top-cts: top-place
 	$(TOP_FLOW) cts
 
 # The kit has no diode cell, so the flow's antenna repair after detailed
-# routing can only check: it ran the full check three times at top-route-03
-# (about 25 minutes each, no violation). The one check that writes the
-# report stays.
+# routing can only check. Its script checks the whole top three times after
+# detailed routing (the repair, the loop's test and the report); at
+# top-route-03 the first two took about 25 minutes each and found nothing,
+# and the third was still running when the session ended. The one check
+# that writes the report stays (about 30 minutes at top-route-03's rerun).
 top-route: top-cts
 	$(TOP_FLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 route
 

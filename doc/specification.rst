@@ -223,10 +223,21 @@ The north row (``u_bank_0`` to ``u_bank_3``, west to east) is placed R0 and
 the south row (``u_bank_4`` to ``u_bank_7``, east to west) MX, so every bank's
 pins face the spine and the walk ring runs between neighbours.
 
-The top's logic is placed without regions. Held in the west column, the
-ingress pipeline stretched the scheduler's one-cycle loop through all eight
-offer queues, and the rewrite table stretched the AXI4-Lite table read, to
--1,077 and -1,178 ps, against -319 ps with no region.
+The top's logic is placed without regions but one. Held in the west column,
+the ingress pipeline stretched the scheduler's one-cycle loop through all
+eight offer queues, and the rewrite table stretched the AXI4-Lite table read,
+to -1,077 and -1,178 ps, against -319 ps with no region.
+
+The one region is a fence of 48.4 x 8.1 um for the AXI4-Lite logic at the
+south side of the spine's centre, above the AXI4-Lite pins, which straddle
+``clk`` and ``rst_n`` at the middle of the south edge. The clock divider
+stands just north of it, beside the ``clk`` entry. Without them, global
+placement pushed the AXI4-Lite control logic, the divider and the port
+buffers out over the south banks' edge into the die's south-west corner, and
+``clk_axi`` reached its registers 600 ps after ``clk`` (runs/top-route-04.rst).
+The tree step clocks the divider from the ``clk`` port through a buffer of
+its own and delays ``clk_axi`` until its registers' mean arrival is within
+12 ps of ``clk``'s at SS.
 
 RTL freeze
 ~~~~~~~~~~

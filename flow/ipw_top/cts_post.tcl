@@ -154,4 +154,51 @@ if {[bank_pin_arrival] > $target + 12.0} {
 puts [format "cts_post.tcl: bank clock trunk, 7 buffers and %d for delay; bank pins at %.1f ps, target %.1f ps (registers' mean %.1f ps less the bank's %.1f ps), SS" \
   $added [bank_pin_arrival] $target [mean_clock_arrival clk slow] $bank_delay]
 
+# Divider clock
+# The divider's flop, detached in cts_pre.tcl, takes clk from the port
+# through one buffer of its own beside it. Delay buffers in front of that
+# buffer then bring clk_axi's mean arrival at its registers up to clk's at
+# SS, so that the paths between the two see the skew of one tree. The delay
+# goes ahead of the divider rather than after it, so that the divider's own
+# paths, rst_n among them, start as late as they can.
+set flop [$block findInst $::ipw_divider_flop]
+lassign [$flop getLocation] x y
+set divider_net [trunk_buffer axi_divider_clk $x $y $port]
+[$flop findITerm CLK] connect $divider_net
+proc axi_insert {input name} {
+  upvar block block buffer buffer
+  lassign [[$input getInst] getLocation] x y
+  set net [$input getNet]
+  $input disconnect
+  $input connect [trunk_buffer $name $x $y $net]
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+  return [[$block findInst $name] findITerm A]
+}
+# One buffer takes the clock's branch off the divider's output net, which
+# also carries clk_axi_high to the registers as data and may take hold
+# buffers.
+axi_insert [[$block findInst u_clock_divider/u_clk_axi_buf] findITerm A] axi_clk_branch
+set added_axi 0
+set axi_input [[$block findInst axi_divider_clk] findITerm A]
+while {[mean_clock_arrival clk_axi slow] < [mean_clock_arrival clk slow] - 12.0 && $added_axi < 30} {
+  set axi_input [axi_insert $axi_input axi_clk_delay$added_axi]
+  incr added_axi
+}
+puts [format "cts_post.tcl: divider clocked from the port, %d delay buffers; clk_axi registers' mean %.1f ps, clk registers' mean %.1f ps, SS" \
+  $added_axi [mean_clock_arrival clk_axi slow] [mean_clock_arrival clk slow]]
+
+# Scan enable tree
+# The top's SDC holds scan_en at 0 in the flow as in sign-off's functional
+# mode, so no repair buffered it: on the routed top of top-route-03 it was one
+# net to every scan flop and clock gate of the top, with a slew of 500 ns at
+# sign-off in both modes. Its tree is built here with the case analysis
+# lifted, and the analysis put back for the repair that follows.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+set_case_analysis 0 [get_ports scan_en]
+puts "cts_post.tcl: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins from its port after repair"
+
 source flow/common/cts_post.tcl

@@ -7,11 +7,10 @@
 set_false_path -to [get_ports s_axi_* -filter "direction == output && name != s_axi_aclk"]
 set_false_path -from [get_ports s_axi_* -filter "direction == input"]
 
-# For the same reason clk_axi takes the slow corner's latency up to its
-# divider at the fast corner too. Hold repair between clk and clk_axi
-# inserted over 3,000 buffers on misses of up to 670 ps, and setup repair on
-# the AXI4-Lite read from clk_axi into clk stalled at -1.4 ns, neither of
-# which a single corner has been shown to have. Sign-off judges these paths
-# one corner at a time.
-set_false_path -from [get_clocks clk] -to [get_clocks clk_axi]
-set_false_path -from [get_clocks clk_axi] -to [get_clocks clk]
+# clk_axi is timed against clk in the flow. Its divider is clocked from the
+# port (flow/ipw_top/cts_post.tcl), so the slow corner's latency up to the
+# divider, which the fast corner also takes with both corners loaded, is one
+# buffer's: about 50 ps too late at FF, against 300 ps when the divider hung
+# at the end of the register tree (top-route-03). With one corner loaded the
+# AXI4-Lite read from clk_axi into clk failed there by 1.2 ns at SS, which
+# the flow's repair never saw while these paths were cut.

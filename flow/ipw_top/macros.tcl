@@ -52,3 +52,38 @@ foreach row [$block getRows] {
   incr split
 }
 puts "Cut $split rows down to the end columns"
+
+# AXI4-Lite fence
+# The AXI4-Lite logic stands in a fence at the south side of the spine's
+# centre, above its pins and beside the clk entry, where the divider joins
+# it in the tree step (flow/ipw_top/cts_pre.tcl). The
+# south pins sit on the die's edge under the bank row, so global placement
+# sees every cell that joins them to the spine over a bank, and the density
+# force pushed the port's control logic out over the bank's edge into the
+# die's south-west corner: 81 of its 333 cells at top-route-03, and with
+# the pins moved to the middle as well. The fence is 28 x grid steps
+# (48.4 um) wide and 30 rows (8.1 um) tall, about eight times the cells'
+# area, and centred on the die's middle. Its edges stay on the site grid:
+# with a width of 48.0 um, cells that global placement left at the east
+# edge were legalized across it (DPL-0008).
+set fence_width [expr {28 * $x_grid}]
+set fence_height [expr {30 * $row_height}]
+set fence_x0 [down_to [expr {$die_width / 2 - $fence_width / 2}] $x_grid]
+set fence_y0 $spine_y
+set region [odb::dbRegion_create $block axi_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+  [expr {round(($fence_x0 + $fence_width) * $dbu)}] [expr {round(($fence_y0 + $fence_height) * $dbu)}]
+set group [odb::dbGroup_create $region axi_group]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_axi_lite/* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members < 100} {
+  error "macros.tcl: only $members cells for the AXI4-Lite fence"
+}
+puts [format "AXI4-Lite fence: %d cells in %.1f x %.2f um at %.3f %.3f" \
+  $members $fence_width $fence_height $fence_x0 $fence_y0]

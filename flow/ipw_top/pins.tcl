@@ -35,14 +35,21 @@ set north_pins [pins_of {
   qm_rel_valid qm_rel_ready qm_rel_head qm_rel_chain qm_rel_nobody
 }]
 
-# South edge, west to east: scan inputs, the AXI4-Lite port, then clk and
-# rst_n at the middle, and the scan outputs
+# South edge, west to east: scan inputs, the AXI4-Lite write channels, clk,
+# rst_n and the forwarded clock at the middle, the read channels, and the
+# scan outputs. The AXI4-Lite port straddles the middle so that its logic and
+# the divider stand at the south side of the spine's centre, where the plan
+# puts them. With the whole port west of clk (top-route-03), its pins ran
+# from x 105 to 272 um, and global placement put the AXI4-Lite logic, its
+# port buffers, the divider and the reset logic in the die's south-west
+# corner, 170 um from the clk entry: clk_axi then reached its registers
+# 600 ps after clk.
 set south_pins [pins_of {
   scan_in scan_en
   s_axi_aresetn s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
-  s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
-  s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp s_axi_aclk
-  clk rst_n
+  s_axi_bvalid s_axi_bready s_axi_bresp
+  clk rst_n s_axi_aclk
+  s_axi_arvalid s_axi_arready s_axi_araddr s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp
   scan_out
 }]
 if {[array size bits]} {
