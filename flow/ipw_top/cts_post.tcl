@@ -175,10 +175,25 @@ proc axi_insert {input name} {
   estimate_parasitics -placement
   return [[$block findInst $name] findITerm A]
 }
-# One buffer takes the clock's branch off the divider's output net, which
-# also carries clk_axi_high to the registers as data and may take hold
-# buffers.
-axi_insert [[$block findInst u_clock_divider/u_clk_axi_buf] findITerm A] axi_clk_branch
+# The clock takes its own inverter from the flop's output, apart from the
+# divider's inverter that carries clk_axi_high to the registers as data, and
+# the clock's cells and nets up to the buffer that clk_axi is defined on are
+# kept from repair. Without that, hold repair put three delay cells (345 ps)
+# between the flop and the shared inverter for the data's sake, and clk_axi
+# reached its registers at 916 ps instead of 474 (top-route-04, first tree).
+set clock_buffer [$block findInst u_clock_divider/u_clk_axi_buf]
+set flop_output [[$flop findITerm QN] getNet]
+set clock_invert [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_L] axi_clk_invert]
+set clock_net [odb::dbNet_create $block axi_clk_invert_net]
+$clock_net setSigType CLOCK
+[$clock_invert findITerm A] connect $flop_output
+[$clock_invert findITerm Y] connect $clock_net
+[$clock_buffer findITerm A] disconnect
+[$clock_buffer findITerm A] connect $clock_net
+$clock_invert setLocation $x $y
+$clock_invert setPlacementStatus PLACED
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+estimate_parasitics -placement
 set added_axi 0
 set axi_input [[$block findInst axi_divider_clk] findITerm A]
 while {[mean_clock_arrival clk_axi slow] < [mean_clock_arrival clk slow] - 12.0 && $added_axi < 30} {
@@ -187,6 +202,12 @@ while {[mean_clock_arrival clk_axi slow] < [mean_clock_arrival clk slow] - 12.0 
 }
 puts [format "cts_post.tcl: divider clocked from the port, %d delay buffers; clk_axi registers' mean %.1f ps, clk registers' mean %.1f ps, SS" \
   $added_axi [mean_clock_arrival clk_axi slow] [mean_clock_arrival clk slow]]
+set kept [list $flop $clock_invert $clock_buffer [$block findInst axi_divider_clk]]
+for {set i 0} {$i < $added_axi} {incr i} {
+  lappend kept [$block findInst axi_clk_delay$i]
+}
+set_dont_touch [get_cells [lmap inst $kept {$inst getName}]]
+set_dont_touch [get_nets [list [$flop_output getName] [$clock_net getName]]]
 
 # Scan enable tree
 # The top's SDC holds scan_en at 0 in the flow as in sign-off's functional
