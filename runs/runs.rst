@@ -32,6 +32,9 @@ top-route-02              26909d5   ipw_top  tree      -103     -8,106   +9.6   
 top-route-02, density     none      ipw_top  tree      -146     -95,663  +0.5     see text  n/a   148,586    n/a
 top-route-03              257d29c   ipw_top  tree      -94      -7,301   +10.0    n/a       n/a   148,586    n/a
 top-route-03, routed      257d29c   ipw_top  global    -55      -2,246   +10.0    0         0     148,586    45,833
+top-signoff-01            6b92a52   ipw_top  signed    -1,177   see text -713     0         0     148,586    45,833
+bank-eco-02, sign-off 2   437bf90   ipw_bank signed    +6.1     0        +5.2     0         0     11,856     see text
+top-route-04              44ebc05   ipw_top  tree      -99      -47,520  -19.1    n/a       n/a   148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -79,3 +82,15 @@ reports were still running when the session ended, so the routed database
 was not written. The cells of that row are the instances that detailed placement
 counted, taps and buffers included.
 
+Top-signoff-01 is top-route-03 taken through detailed routing, fill and GDS,
+and its whole sign-off run in both modes, from a checkout of ``6b92a52``
+(``257d29c`` with records only): setup -1,177 ps at SS on 2,710 endpoints
+(994 ns in all), hold -713 ps (shift, SS), DRC clean on the windows checked,
+LVS traced clean (runs/top-signoff-01.rst). Bank-eco-02's sign-off was run
+again on the RTL of ``437bf90``, with the bank's database unchanged: the same
+timing figures, 41.6 mW, the bench's throughput 99.18%, 26 checks passed and
+the static drop open. Top-route-04 is the flow of ``cbac294`` and
+``44ebc05`` with the RTL of ``437bf90`` (``clk_axi`` balanced, the AXI4-Lite
+fence, the read a cycle longer, ``scan_en`` buffered), from synthesis: its
+row is the flow's repair report after the tree, and its hold is the flow's
+with both corners loaded (runs/top-route-04.rst).
