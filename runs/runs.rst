@@ -35,6 +35,7 @@ top-route-03, routed      257d29c   ipw_top  global    -55      -2,246   +10.0  
 top-signoff-01            6b92a52   ipw_top  signed    -1,177   see text -713     0         0     148,586    45,833
 bank-eco-02, sign-off 2   437bf90   ipw_bank signed    +6.1     0        +5.2     0         0     11,856     see text
 top-route-04              44ebc05   ipw_top  tree      -99      -47,520  -19.1    n/a       n/a   148,586    n/a
+top-route-04, routed      44ebc05   ipw_top  global    -67      -14,812  +1.9     0         n/a   148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%

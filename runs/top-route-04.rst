@@ -138,3 +138,45 @@ third, the clock still shared the divider's inverter with the data that
 registers at 916 ps (setup -393 ps, hold -311 ps after legalization). The
 fourth, kept, gives the clock its own inverter from the flop and keeps the
 clock's cells and nets from repair.
+
+Global routing of top-route-04 converged in four extra iterations with no
+overflow (18% of M2 to M7 used, M7 2.6%), in 42 minutes on eight threads
+with its repair:
+
+=========================================== ==============================
+figure                                      top-route-04, global route
+=========================================== ==============================
+worst setup after global routing and repair -67 ps on 755 endpoints
+                                            (-14.8 ns; the flow's report
+                                            -73 ps and -16.6 ns), the
+                                            offer queues
+hold after global routing                   +1.9 ps (the repair stopped
+                                            short of its 10 ps margin)
+one corner loaded, SS                       setup -80 ps, hold +5.2 ps;
+                                            ``clk_axi`` 559 ps against
+                                            ``clk``'s 490 ps; 20 paths from
+                                            ``clk_axi`` into ``clk`` miss by
+                                            up to 17 ps
+one corner loaded, FF                       setup +39 ps, hold +10.0 ps;
+                                            no miss between the clocks
+=========================================== ==============================
+
+These figures are the flow's and OpenROAD's with global-route parasitics and
+the top's SDC alone, not sign-off's. Detailed routing of this database was
+started at the end of the session (seven threads).
+
+The descriptor output stage
+---------------------------
+
+The worst path of top-route-03 after global routing ran from
+``qm_desc_ready`` into the descriptor output registers. Read off that
+database with the SDC read again (both corners loaded), the worst of those
+registers had -93 ps of setup and +31 ps of hold at its data input, and its
+output paths to the ``qm_desc_*`` ports had 40 to 127 ps of setup to spare.
+Since the sum of the input's setup and hold slack is negative, no clock skew
+closes it: the 612 ps port budget, the 115 um of M7 from the pin with the
+port's BUFx4 driving 29 fF (69 ps), and the enable's fan-out to 130
+registers leave too little, and either the path or the budget has to
+change. Writing the stage so that ``qm_desc_ready`` selects the register
+input directly gives Yosys the same netlist: it extracts the enable
+(``ready`` or not valid) from either form.

@@ -19,73 +19,94 @@ top (flops blue, logic orange, buffers green).
 
 Figures come from the runs named in each row, and `runs/runs.rst` gives each
 run's commit. The bank figures are from the routed bank after its ECO,
-rebuilt from `82eac27` (bank-eco-02, the same figures as bank-eco-01), the
-top's from commit `257d29c` (top-route-03) through global routing and its
-repair, with the flow's own reports.
+rebuilt from `82eac27` (bank-eco-02; its sign-off was run again on the RTL
+of `437bf90` with the same timing figures), the top's from two runs: the
+routed top of `257d29c` and its whole sign-off run (top-route-03,
+runs/top-signoff-01.rst), and the top of `cbac294` with the RTL of `437bf90`
+through global routing (top-route-04, runs/top-route-04.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank setup and hold, every mode and corner, extracted | 0 or better | setup +6.1 ps, hold +5.2 ps (sign-off) | bank-eco-02 |
-| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -374 ps placed; -94 ps on 259 endpoints after the tree and repair; -55 ps and -2.2 ns on 74 endpoints after global routing and repair (paths between `clk` and `clk_axi` left to sign-off) | top-route-03 |
-| top hold after the tree | 0 or better | +10.0 ps (flow, 2,878 hold buffers after the tree and 495 after global routing) | top-route-03 |
-| sustained ingress hold time | at least 99% | 99.37% (seeds 1 to 12: 99.06 to 99.77%) | bench `workload` |
+| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -395 ps placed; -99 ps on 1,357 endpoints after the tree and repair; -67 ps on 755 endpoints (-14.8 ns) after global routing and its repair (flow, both corners loaded); -80 ps at SS with one corner loaded, hold +5 ps at SS and +10 ps at FF | top-route-04 |
+| top setup and hold, every mode and corner, extracted | 0 or better | setup -1,177 ps, hold -713 ps (sign-off; `clk_axi` 636 ps after `clk`, since balanced in top-route-04) | top-signoff-01 |
+| sustained ingress hold time | at least 99% | 99.18% (sign-off's bench, RTL of `437bf90`; 99.37% before) | bank sign-off on `437bf90` |
 | egress read latency without contention | at most 6 cycles | 6 | bench `latency` |
-| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches | `make coverage` |
+| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches (RTL of `437bf90`) | sign-off's function checks on `437bf90` |
 | partition utilization | 53% | 53.5% placed, 55.6% routed | bank-place-03, bank-route-01 |
 | SRAM macros as placed | 32 | 32 (4 per bank) | top-place-02 |
 | cells as placed | about 173,000 | 143,004 (8 x 13,003 + 38,980); planned size corrected | bank-place-03, top-place-02 |
-| SLVT share per level | at most 32% | bank 18.9% routed, top 14.1% after the tree | `make targets` on the routed bank; top-route-01 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30, 18 of 20; bank 30 of 30, 19 of 20 | mutants-01; the same survivors on `e2a7a49` |
-| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 1.03% (sign-off, one clock buffer); top 1.8% (flow estimate) | bank-eco-02, top-place-01 |
+| SLVT share per level | at most 32% | bank 18.9%, top 21.7% routed | `make targets`, top-signoff-01 |
+| mutants | 26 of 30, 14 of 20 | top 30 of 30, 18 of 20; bank 30 of 30, 19 of 20 (RTL of `437bf90`) | sign-off's function checks on `437bf90` |
+| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 1.03%, top 2.66% (sign-off), 3.69% together | bank-eco-02, top-signoff-01 |
 | bank routing, DRC, LVS, antennas | clean | clean (sign-off) | bank-eco-02 |
-| spine global route | no overflow | none: converged in three extra iterations | top-route-03 |
-| top routing, DRC, LVS, sign-off | pass | detailed routing: no violations after six iterations (18,552 after the first); no antenna violations; the routed database, fill, GDS and the sign-off run not reached in the session | top-route-03 |
+| spine global route | no overflow | none: converged in four extra iterations | top-route-03, top-route-04 |
+| top routing, DRC, LVS | clean | no violation after detailed routing, DRC clean (314 windows), LVS traced clean (sign-off) | top-signoff-01 |
+| top sign-off run, both modes | pass | FAIL: 22 checks passed; slack, clocks, electrical, ir, rtl, record failed, and structure, crossings and levels, since mended | top-signoff-01 |
 
 The design is **not signed off**. What is closed:
 
 * specification, interface, review table and integration notes (`doc/`),
-  with the RTL frozen as of `0c806c5` and one change after the freeze, for
-  a reason from a report (specification, "RTL freeze");
+  with the RTL frozen as of `0c806c5` and two changes after the freeze, each
+  for a reason from a report (specification, "RTL freeze");
 * full RTL of both levels, the reference model and the self-checking bench
-  (twelve runs, all passing, also as gate-level netlists), mutants above the
-  bars, line and branch coverage, and a four-state reset simulation;
+  (twelve runs, all passing, also as gate-level netlists), mutants, line and
+  branch coverage, and a four-state reset simulation;
 * the bank to GDS: clock tree, routing, a scripted ECO on the routed
   database, per-corner views, and a sign-off run that passes every check but
   the static drop;
-* the top's scan chains, stitched after timing-driven placement, and its
-  clock tree as planned: the builder's tree for the top's registers and
-  clock gates, and a trunk from `clk` to the middle of the spine with one tap
-  a bank column, set from the bank's insertion delay so that the banks'
-  registers are clocked with the top's (runs/top-route-02.rst);
-* the spine at global routing: no overflow (R5), since the read return's
-  OR chain stays a chain (runs/top-route-02.rst).
+* the first whole pass of the top (issue 3): scan chains, the planned clock
+  tree with the banks' trunk, global routing without overflow, detailed
+  routing without violation, fill, GDS, the top's abstract views, a whole
+  sign-off run in both modes, and the project's scan shift simulation (all
+  20 chains pass), flat timing and targets on the routed top
+  (runs/top-signoff-01.rst);
+* `clk_axi` against `clk` in the flow (runs/top-route-04.rst): the
+  AXI4-Lite logic in a fence at the `clk` entry, the divider clocked from the
+  port with its clock path kept from repair, `clk_axi` within 12 ps of
+  `clk`'s mean at SS, the paths between them timed, the read given a whole
+  cycle from a core register (RTL `437bf90`), and `scan_en` buffered.
 
 What is open, each with its figure in `signoff/pending`:
 
-* the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV, fed
-  through a single-cut via stack; the next fix is in the grid or the tree, and
-  needs the bank routed again (runs/bank-route-01.rst);
-* the top's timing: after global routing and its repair it misses by 55 ps
-  on 74 endpoints (-2.2 ns), the worst being the descriptor output stage
-  from `qm_desc_ready`, whose port budget leaves 329 ps of the period to
-  flops that the tree clocks before the mean arrival that the budget counts
-  from; the paths between `clk` and `clk_axi` are left to sign-off, one
-  corner at a time;
-* the top's GDS, hand-off views and whole sign-off run, and with them flat
-  timing across both levels, the top's scan shift simulation and the targets
-  that need the routed top (`make signoff` runs them all): at the end of the
-  session detailed routing had reached no violations and its antenna check
-  found none, but the step's closing reports were still running, so no
-  routed database was written;
+* the top's timing (issue 2): after global routing top-route-04 misses by
+  67 ps on 755 endpoints (flow), nearly all on the scheduler's loop through
+  the offer queues, with `clk_axi` now 70 ps after `clk` at SS once the
+  repair has run (set within 12 ps before it) and 20 `clk_axi` paths into
+  `clk` missing by up to 17 ps; placed with ideal clocks it stands at -395
+  ps against -47 ps; the descriptor output stage from `qm_desc_ready`, worst
+  in top-route-03, needs its port budget or a change to the stage, since the
+  sum of its setup and hold slack is negative (runs/top-route-04.rst);
+* the top's sign-off misses of top-signoff-01 that top-route-04 does not
+  address: port skew (67.6 ps against 47 ps), a clock slew of 201 ps behind a
+  clock gate's clone, the static drop at the builder's delay buffers at the
+  `clk` entry (2.66% against 2%), and the `rtl` check, which finds 682
+  registers that differ from the RTL or cannot be matched to it, with the
+  cause not traced (equivalence and the gate-level bench pass);
+* flat timing: the write broadcast from the west end misses the eastern
+  banks' input registers by up to 170 ps at SS;
+* the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV,
+  fed through a single-cut via stack; the next fix is in the grid or the
+  tree, and needs the bank routed again (runs/bank-route-01.rst);
+* the top routed again with the flow of `cbac294`, its sign-off run and
+  `make handoff` (the views of top-signoff-01 were written by the same
+  script, outside the rule, since the rule would first rebuild the top);
 * the late change (ECO), which follows closure.
 
-![top after global routing](runs/ipw_top_place.png)
+![routed top](runs/ipw_top_route.png)
 
-The top after global routing (top-route-03, 535.7 x 281.3 um): two rows of
-four banks around the 59.4 um spine, the ingress in the west column, the
-rewrite table, descriptor queue and registers along the spine's west and
-middle part, and the read return's stages beside the bank columns (flops
-blue, logic orange, buffers green).
+The routed top of top-route-03 (535.7 x 281.3 um): two rows of four banks
+around the 59.4 um spine, the ingress in the west column, the rewrite table,
+descriptor queue and registers along the spine's west and middle part, and
+the read return's stages beside the bank columns (flops blue, logic orange,
+buffers green).
+
+![top-route-04 after global routing](runs/ipw_top_place.png)
+
+Top-route-04 after global routing: the AXI4-Lite logic in its fence at the
+south side of the spine's centre, outlined, with the divider and the clock
+buffers of `clk_axi` beside the `clk` entry; the south-west corner no longer
+holds any of it.
 
 Weaknesses known and left as they are:
 
@@ -93,24 +114,38 @@ Weaknesses known and left as they are:
   shift simulation pass when the check fails for any reason, not only for
   the planted fault (the four-state and coverage bad cases do check the
   reason);
-* the flow-only exceptions of the top (`flow/ipw_top/flow_exceptions.sdc`)
-  rest on the corner mixing seen in the flow, not yet on a sign-off run of
-  the routed top;
+* the flow repairs the worst 5% of the failing endpoints after the tree and
+  after global routing (`TNS_END_PERCENT`), so most misses reach sign-off
+  as they are;
+* with both corners loaded, the fast corner still takes the slow corner's
+  latency up to the divider, now about 300 ps of delay buffers ahead of it:
+  hold repair between `clk` and `clk_axi` then works on misses larger than
+  one corner alone has; the forwarded clock's port paths stay cut in the
+  flow (`flow/ipw_top/flow_exceptions.sdc`);
+* the AXI4-Lite fence is exclusive, so the buffers that repair adds for its
+  registers stand outside it;
 * the four-state simulation runs four RTL modules that Icarus cannot read
   through Yosys, where an `if` becomes a multiplexer, so they can show an
   unknown that the RTL would not;
-* `make signoff` has not run end to end; flat timing and the targets script
-  have run only on the routed bank and a placed top;
+* `make signoff` has not run end to end; its steps ran one by one on the
+  routed top of top-route-03;
+* the flow's make rules rebuild from synthesis when an RTL file is newer
+  than the results: editing RTL while a run of the top goes on restarts its
+  later steps from synthesis (seen in this session's final stage, stopped
+  within a minute);
 * the top's global placement makes a single timing-driven pass, because the
   stock passes abort inside OpenSTA on this netlist; which single pass
-  completes depends on the netlist (63% did before the read return's change,
-  50% does now), so an RTL change can bring the abort back;
+  completes depends on the netlist, so an RTL change can bring the abort back
+  (top-route-04's netlist completed the 50% pass);
 * the top's global routing runs with `-allow_congestion`, so a later change
   that brings overflow back would pass into detailed routing with a warning
-  and no stop; top-route-03 had none, so the flag could now go;
+  and no stop;
 * the clock nets' spacing rule is taken off in the global-routing hook,
   after the tree builder has put it on; asking the builder for no rule at the
-  source would be the simpler place, and needs the tree run again.
+  source would be the simpler place, and needs the tree run again;
+* rewriting the descriptor output stage so that `qm_desc_ready` selects the
+  register input directly does not change the netlist: Yosys extracts the
+  same enable (`ready` or not valid) from either form.
 
 ## Test
 
