@@ -180,3 +180,35 @@ registers leave too little, and either the path or the budget has to
 change. Writing the stage so that ``qm_desc_ready`` selects the register
 input directly gives Yosys the same netlist: it extracts the enable
 (``ready`` or not valid) from either form.
+
+What fails after global routing
+-------------------------------
+
+Top-route-04's global-routed database with one corner loaded (SS,
+global-route parasitics, the top's SDC alone), failing endpoints grouped by
+start and end register:
+
+============================================================== ========= ==========
+start to end                                                   endpoints worst (ps)
+============================================================== ========= ==========
+a bank's body offer valid to the ingress skid buffer           302       -32
+a body offer valid to a head offer entry                       144       -68
+``qm_desc_ready`` to the descriptor output registers           78        -48
+a body offer valid to a body offer entry                       77        -41
+a head offer valid to a head offer entry                       48        -42
+a body offer valid to the ingress cell register                37        -12
+a body offer valid to the scheduler's copy mask                26        -57
+the scheduler's stripe to a body offer entry                   25        -23
+a body offer valid to a head offer valid                       20        -58
+the AXI4-Lite write address to a rewrite table entry           20        -17
+the decoded row select to the read register (second cycle)     8         -38
+``rst_n`` to the descriptor output stage's valids              4         -80
+the write broadcast into ``u_bank_3`` and ``u_bank_4``         5         -34
+others (release port, read issue, reset)                       18        -51
+============================================================== ========= ==========
+
+Most of it is one loop: the scheduler decides from the offer valids of all
+eight banks' queues, which stand beside their bank columns along the spine,
+and the decision comes back to the offer queues and to the ingress ready in
+the same cycle. The plan makes such decisions a cycle earlier from
+registered bank state; this RTL does not yet for the offer valids.
