@@ -208,7 +208,9 @@ others (release port, read issue, reset)                       18        -51
 ============================================================== ========= ==========
 
 Most of it is one loop: the scheduler decides from the offer valids of all
-eight banks' queues, which stand beside their bank columns along the spine,
-and the decision comes back to the offer queues and to the ingress ready in
-the same cycle. The plan makes such decisions a cycle earlier from
+eight banks' queues, and the decision comes back to the offer queues and to
+the ingress ready in the same cycle. Global placement spread the sixteen
+offer queues' cells over x 134 to 502 um (their means from 165 to 453 um,
+the head queues mostly east of 387 um), with the scheduler's cells over x 13
+to 455 um (mean 172 um) and the ingress at the west end (mean 27 um). The plan makes such decisions a cycle earlier from
 registered bank state; this RTL does not yet for the offer valids.
