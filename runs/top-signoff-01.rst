@@ -55,9 +55,11 @@ clocks      port skew 67.6 ps against 47 ps (95 of 756 port           registers 
             ``u_axi_lite/write_data[22]`` at TT (12 pins)             drives a long branch
 ir          2.66% VSS, 2.33% VDD against 2%, 18.7 mV at               the tree builder's delay buffers stand
             ``delaybuf_15_clk`` (271.4, 111.2 um)                     together at the clk entry
-rtl         682 of 8,114 registers and 16 bank inputs differ from     not traced: the registers of the
-            the RTL by proof or random cycles; 642 RTL registers      descriptor queue, ingress cell, release
-            unmatched by name                                         router and write launch; equivalence of
+rtl         682 of 8,114 registers and 16 bank inputs differ from     renames by synthesis, read off the
+            the RTL by proof or random cycles; 642 RTL registers      check's point list after the run: the
+            unmatched by name                                         descriptor queue's entry memory rebuilt
+                                                                       with words paired, equal registers
+                                                                       merged under one name; equivalence of
                                                                        the synthesized and final netlists and
                                                                        the gate-level bench pass
 structure   ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant;          AXI4-Lite as designed; listed under
