@@ -58,8 +58,8 @@ ir          2.66% VSS, 2.33% VDD against 2%, 18.7 mV at               the tree b
 rtl         682 of 8,114 registers and 16 bank inputs differ from     renames by synthesis, read off the
             the RTL by proof or random cycles; 642 RTL registers      check's point list after the run: the
             unmatched by name                                         descriptor queue's entry memory rebuilt
-                                                                       with words paired, equal registers
-                                                                       merged under one name; equivalence of
+                                                                       with words paired, registers under
+                                                                       other names; equivalence of
                                                                        the synthesized and final netlists and
                                                                        the gate-level bench pass
 structure   ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant;          AXI4-Lite as designed; listed under

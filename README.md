@@ -81,8 +81,9 @@ What is open, each with its figure in `signoff/pending`:
   address: port skew (67.6 ps against 47 ps), a clock slew of 201 ps behind a
   clock gate's clone, the static drop at the builder's delay buffers at the
   `clk` entry (2.66% against 2%), and the `rtl` check, which finds 682
-  registers that differ from the RTL or cannot be matched to it, with the
-  cause not traced (equivalence and the gate-level bench pass);
+  registers that differ from the RTL or cannot be matched to it: synthesis
+  rebuilt the descriptor queue's entry memory with its words paired and gave
+  some registers other names (equivalence and the gate-level bench pass);
 * flat timing: the write broadcast from the west end misses the eastern
   banks' input registers by up to 170 ps at SS;
 * the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV,
