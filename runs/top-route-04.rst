@@ -163,7 +163,10 @@ one corner loaded, FF                       setup +39 ps, hold +10.0 ps;
 
 These figures are the flow's and OpenROAD's with global-route parasitics and
 the top's SDC alone, not sign-off's. Detailed routing of this database was
-started at the end of the session (seven threads).
+started at the end of the session on seven threads beside other runs; its
+first pass ended with 13,709 violations (top-route-03: 18,552), and it was
+stopped during the second pass, 52 minutes in, since it could not end
+before the session's landing.
 
 The descriptor output stage
 ---------------------------
