@@ -98,3 +98,15 @@ other cell is under 3.1 mV. The fix belongs in the grid (more M2 to M5 stacks
 per row, for example M5 straps at half the pitch) or in the tree (leaf
 buffers kept to BUFx8), and needs the bank to be routed again. It is listed
 in ``signoff/pending``.
+
+Denser M5 straps (trial, not kept)
+----------------------------------
+
+A trial of the next fix named above, from a copy of the committed flow with
+the bank grid's M5 straps at 2.7 um instead of 5.4 um and nothing else
+changed, taken to GDS at eight threads (no ECO) in its own build folder, and
+``signoff run --only ir`` on it: VDD 1.06% (7.4 mV) and VSS 0.98%
+(6.85 mV), both again at ``clkbuf_leaf_0_clk`` (86.08, 108.8 um). Twice the
+M2 to M5 stacks per row left the drop where it was, so the strap pitch is not
+its cause; the flow's own final report had +19.6 ps of setup. The grid stays
+at 5.4 um, and the leaf buffer's size or place is the next thing to try.
