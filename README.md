@@ -86,9 +86,10 @@ What is open, each with its figure in `signoff/pending`:
   some registers other names (equivalence and the gate-level bench pass);
 * flat timing: the write broadcast from the west end misses the eastern
   banks' input registers by up to 170 ps at SS;
-* the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV,
-  fed through a single-cut via stack; the next fix is in the grid or the
-  tree, and needs the bank routed again (runs/bank-route-01.rst);
+* the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV;
+  a trial with the M5 straps at half the pitch read the same drop at the
+  same buffer, so the buffer's size or place is the next fix, and it needs
+  the bank routed again (runs/bank-route-01.rst);
 * the top routed again with the flow of `cbac294`, its sign-off run and
   `make handoff` (the views of top-signoff-01 were written by the same
   script, outside the rule, since the rule would first rebuild the top);
