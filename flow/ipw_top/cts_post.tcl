@@ -180,7 +180,7 @@ proc axi_insert {input name} {
 # the clock's cells and nets up to the buffer that clk_axi is defined on are
 # kept from repair. Without that, hold repair put three delay cells (345 ps)
 # between the flop and the shared inverter for the data's sake, and clk_axi
-# reached its registers at 916 ps instead of 474 (top-route-04, first tree).
+# reached its registers at 916 ps instead of 474 (top-route-04, third tree).
 set clock_buffer [$block findInst u_clock_divider/u_clk_axi_buf]
 set flop_output [[$flop findITerm QN] getNet]
 set clock_invert [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_L] axi_clk_invert]

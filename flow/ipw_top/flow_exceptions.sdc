@@ -7,10 +7,11 @@
 set_false_path -to [get_ports s_axi_* -filter "direction == output && name != s_axi_aclk"]
 set_false_path -from [get_ports s_axi_* -filter "direction == input"]
 
-# clk_axi is timed against clk in the flow. Its divider is clocked from the
-# port (flow/ipw_top/cts_post.tcl), so the slow corner's latency up to the
-# divider, which the fast corner also takes with both corners loaded, is one
-# buffer's: about 50 ps too late at FF, against 300 ps when the divider hung
-# at the end of the register tree (top-route-03). With one corner loaded the
-# AXI4-Lite read from clk_axi into clk failed there by 1.2 ns at SS, which
-# the flow's repair never saw while these paths were cut.
+# clk_axi is timed against clk in the flow. With both corners loaded, the
+# fast corner still takes the slow corner's latency up to the divider, which
+# is clocked from the port through its delay buffers (flow/ipw_top/
+# cts_post.tcl; 360 ps at SS in top-route-04, against 600 ps when it hung at
+# the end of the register tree), so hold repair between the clocks works on
+# misses larger than one corner has. With one corner loaded the AXI4-Lite read
+# from clk_axi into clk had failed by 1.2 ns at SS (top-route-03), which the
+# flow's repair never saw while these paths were cut.
