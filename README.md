@@ -120,7 +120,7 @@ Weaknesses known and left as they are:
   after global routing (`TNS_END_PERCENT`), so most misses reach sign-off
   as they are;
 * with both corners loaded, the fast corner still takes the slow corner's
-  latency up to the divider, now about 300 ps of delay buffers ahead of it:
+  latency up to the divider, which is clocked 360 ps after the port's edge at SS behind eight delay buffers:
   hold repair between `clk` and `clk_axi` then works on misses larger than
   one corner alone has; the forwarded clock's port paths stay cut in the
   flow (`flow/ipw_top/flow_exceptions.sdc`);
