@@ -28,11 +28,11 @@ puts "cts_pre.tcl: bank clock pins detached from the builder's tree: $detached"
 # Clock divider
 # The divider's flop, the gates beside it and the buffer that clk_axi is
 # defined on go to the clk port's entry into the spine, at its south side,
-# where the plan puts them. Global placement left the flop and its gates in the die's south-west
-# corner, 150 um of wire from the buffer, and the tree builder then clocked
-# the flop as one of its leaves, at 600 ps: clk_axi's registers came 666 ps
-# after clk's at SS, and the AXI4-Lite paths into clk failed by up to 1.2 ns
-# with one corner loaded. The flop leaves the builder's tree here and
+# where the plan puts them. Global placement had left the flop and its gates
+# in the die's south-west corner, 150 um of wire from the buffer, and the
+# tree builder then clocked the flop as one of its leaves, at 600 ps:
+# clk_axi's registers came 666 ps after clk's at SS, and the AXI4-Lite paths
+# into clk failed by up to 1.2 ns with one corner loaded. The flop leaves the builder's tree here and
 # cts_post.tcl clocks it from the port, so that clk_axi starts early and its
 # latency can be set against clk's.
 proc divider_driver {iterm} {

@@ -60,8 +60,8 @@ puts "Cut $split rows down to the end columns"
 # south pins sit on the die's edge under the bank row, so global placement
 # sees every cell that joins them to the spine over a bank, and the density
 # force pushed the port's control logic out over the bank's edge into the
-# die's south-west corner: 81 of its 333 cells at top-route-03, and with
-# the pins moved to the middle as well. The fence is 28 x grid steps
+# die's south-west corner: 122 of its 333 cells at top-route-03, and 81 with
+# the pins moved to the middle (top-route-04's trials). The fence is 28 x grid steps
 # (48.4 um) wide and 30 rows (8.1 um) tall, about eight times the cells'
 # area, and centred on the die's middle. Its edges stay on the site grid:
 # with a width of 48.0 um, cells that global placement left at the east
