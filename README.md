@@ -151,10 +151,9 @@ Weaknesses known and left as they are:
 
 ## Test
 
-The test command is `bash .ci/run`, which calls `make ci` (about 12 minutes
+The test command is `bash .ci/run`, which calls `make ci` (about 13 minutes
 on the 15-core machine, last run on commit `0cab3d1` in a clean clone with an
-empty HOME; it passed). It runs, with
-eight flow threads:
+empty HOME; it passed). It runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
   on `ipw_bank`;
