@@ -36,6 +36,7 @@ top-signoff-01            6b92a52   ipw_top  signed    -1,177   see text -713   
 bank-eco-02, sign-off 2   437bf90   ipw_bank signed    +6.1     0        +5.2     0         0     11,856     see text
 top-route-04              44ebc05   ipw_top  tree      -99      -47,520  -19.1    n/a       n/a   148,586    n/a
 top-route-04, routed      44ebc05   ipw_top  global    -67      -14,812  +1.9     0         n/a   148,586    n/a
+bank M5 trial             2bdb204   ipw_bank routed    +19.6    0        n/a      0         0     11,856     n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -95,3 +96,9 @@ the static drop open. Top-route-04 is the flow of ``cbac294`` and
 fence, the read a cycle longer, ``scan_en`` buffered), from synthesis: its
 row is the flow's repair report after the tree, and its hold is the flow's
 with both corners loaded (runs/top-route-04.rst).
+
+The bank M5 trial is the committed bank flow of ``2bdb204`` with the bank
+grid's M5 straps at 2.7 um instead of 5.4 um, in a copy outside the
+repository, taken to GDS without the ECO: its row is the flow's final report,
+and its static drop was read by ``signoff run --only ir`` (7.4 mV at the same
+clock leaf buffer as before; runs/bank-route-01.rst). It was not kept.
