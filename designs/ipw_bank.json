@@ -38,6 +38,7 @@
       "rtl/top/ipw_desc_queue.sv",
       "rtl/top/ipw_ingress.sv",
       "rtl/top/ipw_offer_queue.sv",
+      "rtl/top/ipw_offer_ready.sv",
       "rtl/top/ipw_read_column.sv",
       "rtl/top/ipw_read_issue.sv",
       "rtl/top/ipw_read_return.sv",

@@ -187,7 +187,13 @@ bit is a cell that is free and not yet offered. Each cycle the bank offers its
 lowest free index of each kind on ``fr_*``, as long as fewer than four of its
 offers are still unwritten. An offer counts as written when a write to that
 cell reaches the bank's input register. The top keeps the offers of each bank
-in a four-entry queue, so the allocator never waits on a round trip.
+in a four-entry queue, so the allocator never waits on a round trip. The
+scheduler keeps its own copy of each queue's valid bits, updated from the
+queue's registered offer and from its own pop, and decides from that copy;
+the queue takes the pop through a register one cycle later and shows the
+entry behind the popped one until it has shifted. A popped offer stays
+unwritten until its write reaches the bank, at least two cycles after the
+pop, so the queue still never holds more than four entries.
 
 Size and floorplan
 ------------------
@@ -279,6 +285,13 @@ Changes after the freeze, each with its reason:
   missed by 1.2 ns on the routed top of top-route-03, and still by 313 ps
   after the tree and its repair once ``clk_axi`` was balanced against
   ``clk`` (runs/top-route-04.rst).
+* The scheduler decides from its own copy of the sixteen offer queues' valid
+  bits, and the queues take its pops one cycle later, with the same function
+  cycle for cycle. The scheduler's loop had run from the queues' valid flops,
+  spread along the spine, through the decision and back into every queue's
+  entries in one cycle: -395 ps placed and -68 ps after global routing and
+  repair on top-route-04, the largest group of the top's misses
+  (runs/top-route-04.rst).
 
 Top pipeline
 ------------

@@ -1,7 +1,8 @@
 // Offers of one kind from one bank, registered at the top and kept in a
-// four-entry queue that shifts towards its head. The head and its valid come
-// straight from flops, because the scheduler's pop decision reads all banks'
-// queues and loops back into them within one cycle.
+// four-entry queue that shifts towards its head. The scheduler decides from
+// its own copy of the queue's valid bits (ipw_offer_ready), so its pop comes
+// back here through a register: the queue shifts one cycle after the pop,
+// and until then it shows the entry behind the popped one.
 module ipw_offer_queue #(
   parameter int WIDTH = 8
 ) (
@@ -11,7 +12,7 @@ module ipw_offer_queue #(
   input  logic fr_valid,
   input  logic [WIDTH-1:0] fr_index,
   input  logic pop,
-  output logic ready,
+  output logic offer,
   output logic [WIDTH-1:0] index
 );
 
@@ -19,18 +20,21 @@ module ipw_offer_queue #(
 
   logic offer_valid;
   logic [WIDTH-1:0] offer_index;
+  logic pop_late;
   logic [DEPTH-1:0] valid;
   logic [WIDTH-1:0] entry [DEPTH];
   logic [DEPTH-1:0] kept_valid;
   logic [WIDTH-1:0] kept_entry [DEPTH];
   logic [DEPTH-1:0] fill_here;
 
-  // offer register
+  // offer and pop registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
+      pop_late <= 1'b0;
     end else begin
       offer_valid <= capture && fr_valid;
+      pop_late <= pop;
     end
   end
 
@@ -38,15 +42,17 @@ module ipw_offer_queue #(
     offer_index <= fr_index;
   end
 
-  // The bank keeps at most four offers unwritten, so the queue never fills.
+  // The bank keeps at most four offers unwritten, and a popped offer stays
+  // unwritten until its write reaches the bank, at least two cycles after
+  // the pop, so the queue never fills.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (i == DEPTH - 1) begin
-        kept_valid[i] = valid[i] && !pop;
+        kept_valid[i] = valid[i] && !pop_late;
         kept_entry[i] = entry[i];
       end else begin
-        kept_valid[i] = pop ? valid[i+1] : valid[i];
-        kept_entry[i] = pop ? entry[i+1] : entry[i];
+        kept_valid[i] = pop_late ? valid[i+1] : valid[i];
+        kept_entry[i] = pop_late ? entry[i+1] : entry[i];
       end
     end
     fill_here[0] = offer_valid && !kept_valid[0];
@@ -69,7 +75,7 @@ module ipw_offer_queue #(
     end
   end
 
-  assign ready = valid[0];
-  assign index = entry[0];
+  assign offer = offer_valid;
+  assign index = pop_late ? entry[1] : entry[0];
 
 endmodule

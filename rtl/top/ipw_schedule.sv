@@ -22,10 +22,10 @@ module ipw_schedule
   input  logic [8:0] cell_body_cells,
   output logic cell_take,
 
-  input  logic [NUM_BANKS-1:0] body_ready,
+  input  logic [NUM_BANKS-1:0] body_offer,
   input  logic [NUM_BANKS-1:0][BODY_INDEX_W-1:0] body_index,
   output logic [NUM_BANKS-1:0] body_pop,
-  input  logic [NUM_BANKS-1:0] head_ready,
+  input  logic [NUM_BANKS-1:0] head_offer,
   input  logic [NUM_BANKS-1:0][HEAD_INDEX_W-1:0] head_index,
   output logic [NUM_BANKS-1:0] head_pop,
 
@@ -120,6 +120,31 @@ module ipw_schedule
   logic [BYTES_W-1:0] slot_bytes;
   logic slot_nobody;
   logic [BODY_PTR_W-1:0] slot_chain;
+
+  logic [NUM_BANKS-1:0] body_ready;
+  logic [NUM_BANKS-1:0] head_ready;
+
+  // Each offer queue's valid bits are copied here from its offers and pops,
+  // so the decision below starts at the scheduler's own flops and not at
+  // sixteen queues spread along the spine; the queues take the pops a cycle
+  // later.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_ready
+    ipw_offer_ready u_body_ready (
+      .clk(clk),
+      .rst_n(rst_n),
+      .offer(body_offer[b]),
+      .pop(body_pop[b]),
+      .ready(body_ready[b])
+    );
+
+    ipw_offer_ready u_head_ready (
+      .clk(clk),
+      .rst_n(rst_n),
+      .offer(head_offer[b]),
+      .pop(head_pop[b]),
+      .ready(head_ready[b])
+    );
+  end
 
   // The stripe is kept one-hot, so picking a bank's offer is an AND-OR and
   // the next bank is a rotation.

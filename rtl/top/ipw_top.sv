@@ -86,10 +86,10 @@ module ipw_top
   logic cell_take;
 
   // offers
-  logic [NUM_BANKS-1:0] body_ready;
+  logic [NUM_BANKS-1:0] body_offer;
   logic [NUM_BANKS-1:0][BODY_INDEX_W-1:0] body_index;
   logic [NUM_BANKS-1:0] body_pop;
-  logic [NUM_BANKS-1:0] head_ready;
+  logic [NUM_BANKS-1:0] head_offer;
   logic [NUM_BANKS-1:0][HEAD_INDEX_W-1:0] head_index;
   logic [NUM_BANKS-1:0] head_pop;
 
@@ -269,7 +269,7 @@ module ipw_top
       .fr_valid(fr_body_valid[b]),
       .fr_index(fr_body_index[b]),
       .pop(body_pop[b]),
-      .ready(body_ready[b]),
+      .offer(body_offer[b]),
       .index(body_index[b])
     );
 
@@ -282,7 +282,7 @@ module ipw_top
       .fr_valid(fr_head_valid[b]),
       .fr_index(fr_head_index[b]),
       .pop(head_pop[b]),
-      .ready(head_ready[b]),
+      .offer(head_offer[b]),
       .index(head_index[b])
     );
   end
@@ -302,10 +302,10 @@ module ipw_top
     .cell_multi(cell_multi),
     .cell_body_cells(cell_body_cells),
     .cell_take(cell_take),
-    .body_ready(body_ready),
+    .body_offer(body_offer),
     .body_index(body_index),
     .body_pop(body_pop),
-    .head_ready(head_ready),
+    .head_offer(head_offer),
     .head_index(head_index),
     .head_pop(head_pop),
     .desc_room(desc_room),
