@@ -292,6 +292,15 @@ Changes after the freeze, each with its reason:
   entries in one cycle: -395 ps placed and -68 ps after global routing and
   repair on top-route-04, the largest group of the top's misses
   (runs/top-route-04.rst).
+* The ingress keeps its cells in a three-entry queue with a small head
+  register for the scheduler's decision fields, in place of the two-entry
+  skid buffer and the full head register, and the descriptor queue works
+  out its room and reservation count for each value of the scheduler's
+  reservation ahead of it, both with the same function cycle for cycle.
+  With the offer change and placement's own repair the top placed at
+  -47.1 ps, on the scheduler's take, which loaded about 900 flops of the
+  skid buffer and head register, and on its reservation into the
+  descriptor queue's room flag (top-route-05).
 
 Top pipeline
 ------------
@@ -299,8 +308,13 @@ Top pipeline
 Ingress and write schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress input register feeds a two-entry skid buffer, so that
-``in_ready`` is a register. The scheduler takes one cell a cycle from it and
+The ingress input register feeds a three-entry queue whose oldest entry is
+the cell that the scheduler works from, so that ``in_ready`` is a register.
+The scheduler's decision fields (start and end of packet, drop, no body,
+multicast, body cell count, destinations) are worked out on the way into the
+queue and kept again in a small head register; the cell's data and byte
+count are read from the queue. A take moves the read pointer and loads the
+head register only, and the queue is written whatever the take does. The scheduler takes one cell a cycle from it and
 fixes what the body bus and the two head lanes carry two cycles before the
 write is launched. The header goes on the body bus in its own cycle, with the
 first two head copies. Each body cell takes the index of the next cell of the

@@ -58,6 +58,13 @@ module ipw_desc_queue
   logic [LEVEL_W-1:0] popped_one_more;
   logic [LEVEL_W-1:0] reserved;
   logic [LEVEL_W-1:0] reserved_next;
+  logic [LEVEL_W-1:0] held_places;
+  logic [LEVEL_W-1:0] reserved_one;
+  logic [LEVEL_W-1:0] reserved_two;
+  logic room_if_none;
+  logic room_if_one;
+  logic room_if_two;
+  logic room_next;
 
   logic [1:0][ENTRY_W-1:0] push_entry;
   logic write_odd;
@@ -185,8 +192,33 @@ module ipw_desc_queue
 
   // Fill and reservations are differences of free-running counts. The room
   // flag leaves out the pops of this cycle to keep the leave logic off its
-  // path, and it keeps two places for the copies of the next slot.
-  assign reserved_next = reserved + LEVEL_W'(reserve);
+  // path, and it keeps two places for the copies of the next slot. The
+  // scheduler's reservation comes late in the cycle, so the sums and the
+  // room for each of its three values are worked out from the flops, and
+  // the reservation only selects among them.
+  assign held_places = reserved - popped;
+  assign reserved_one = reserved + LEVEL_W'(1);
+  assign reserved_two = reserved + LEVEL_W'(2);
+  assign room_if_none = held_places <= LEVEL_W'(DEPTH - 2);
+  assign room_if_one = held_places <= LEVEL_W'(DEPTH - 3);
+  assign room_if_two = held_places <= LEVEL_W'(DEPTH - 4);
+
+  always_comb begin
+    case (reserve)
+      2'd1: begin
+        reserved_next = reserved_one;
+        room_next = room_if_one;
+      end
+      2'd2: begin
+        reserved_next = reserved_two;
+        room_next = room_if_two;
+      end
+      default: begin
+        reserved_next = reserved;
+        room_next = room_if_none;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,7 +230,7 @@ module ipw_desc_queue
       write_at <= advance(write_at, push_count);
       pushed <= pushed + LEVEL_W'(push_count);
       reserved <= reserved_next;
-      room <= (reserved_next - popped) <= LEVEL_W'(DEPTH - 2);
+      room <= room_next;
     end
   end
 
