@@ -314,9 +314,9 @@ The scheduler's decision fields (start and end of packet, drop, no body,
 multicast, body cell count, destinations) are worked out on the way into the
 queue and kept again in a small head register; the cell's data and byte
 count are read from the queue. A take moves the read pointer and loads the
-head register only, and the queue is written whatever the take does. The scheduler takes one cell a cycle from it and
-fixes what the body bus and the two head lanes carry two cycles before the
-write is launched. The header goes on the body bus in its own cycle, with the
+head register only, and the queue is written whatever the take does. The
+scheduler takes one cell a cycle from it and fixes what the body bus and the
+two head lanes carry two cycles before the write is launched. The header goes on the body bus in its own cycle, with the
 first two head copies. Each body cell takes the index of the next cell of the
 chain from the next bank's offer queue, so the link word is complete when the
 cell is written. The chain's first index is taken in the header cycle.
