@@ -16,10 +16,6 @@ create_generated_clock -name s_axi_aclk -source $axi_root -divide_by 1 [get_port
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift is off in this mode, so the scan muxes and clock-gate test
-# enables are held at their functional value.
-set_case_analysis 0 [get_ports scan_en]
-
 # port electrical
 # The timing views are written without port drivers, because
 # write_timing_model would count the clock port's driver into every arc.
@@ -69,19 +65,41 @@ set ports [get_ports qm_* -filter "direction == output"]
 set_output_delay {*}$core -max 612 $ports
 set_output_delay {*}$core -min 0 $ports
 
-# reset and scan
-set ports [get_ports {rst_n scan_en scan_in*}]
+# reset
+set ports [get_ports rst_n]
 set_input_delay {*}$core -max 470 $ports
 set_input_delay {*}$core -min 0 $ports
-set ports [get_ports scan_out*]
-set_output_delay {*}$core -max 470 $ports
-set_output_delay {*}$core -min 0 $ports
 
-# The scan chains carry no data in this mode, because scan_en is 0, and
-# nothing outside samples their outputs. The bank abstract times its scan
-# pins without that condition, so the feedthroughs are cut here.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan ports and scan enable
+# scan_en is static in functional mode and switches only in shift, at 10 ns.
+# Sign-off's modes hold it by case analysis (the shift SDC at 1), so the scan
+# muxes and clock-gate test enables take their functional value here.
+#
+# The flow has no mode. It leaves scan_en free with no input delay, so the
+# paths along the chains into the scan inputs are timed and get hold repair,
+# placement's repair buffers the enable for slew and capacitance, and its own
+# paths, which no mode times, are not held to the 941 ps cycle (a tree over
+# the whole die and into the banks' scan_en pins would not meet it). The
+# scan ports get their hold budget only: their setup budget is the shift
+# SDC's, 3 ns at 10 ns.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_input_delay {*}$core -max 470 $scan_inputs
+  set_input_delay {*}$core -min 0 $scan_inputs
+  set_output_delay {*}$core -max 470 $scan_outputs
+  set_output_delay {*}$core -min 0 $scan_outputs
+
+  # The scan chains carry no data in this mode, because scan_en is 0, and
+  # nothing outside samples their outputs. The bank abstract times its scan
+  # pins without that condition, so the feedthroughs are cut here.
+  set_false_path -from $scan_inputs
+  set_false_path -to $scan_outputs
+} else {
+  set_input_delay {*}$core -min 0 $scan_inputs
+  set_output_delay {*}$core -min 0 $scan_outputs
+}
 
 # AXI4-Lite, south. The budgets count from the forwarded clock at its port.
 # The port s_axi_aclk itself carries no output delay, since it is the

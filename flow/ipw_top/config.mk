@@ -78,6 +78,7 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 50
 
 export DETAIL_PLACEMENT_ARGS = -max_displacement {20 120}
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_post.tcl
+export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 
 # Scan chains
 # Four chains of the top's own, three on clk and one on clk_axi, after the

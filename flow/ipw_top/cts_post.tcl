@@ -57,6 +57,21 @@ proc trunk_buffer {name x y input} {
   return $net
 }
 
+# A delay buffer ahead of an input pin, on the net that the pin was on
+proc buffer_ahead {input name} {
+  upvar block block buffer buffer
+  lassign [[$input getInst] getLocation] x y
+  set net [$input getNet]
+  $input disconnect
+  $input connect [trunk_buffer $name $x $y $net]
+  return [[$block findInst $name] findITerm A]
+}
+
+proc legalize {} {
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+}
+
 set port [[$block findBTerm clk] getNet]
 set port_x [expr {([[[$block findBTerm clk] getBBox] xMin] + [[[$block findBTerm clk] getBBox] xMax]) / 2}]
 set root [trunk_buffer bank_clk_root $port_x $spine_y $port]
@@ -122,24 +137,19 @@ proc bank_pin_arrival {} {
   return [expr {$total / $count}]
 }
 
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-estimate_parasitics -placement
+legalize
 set target [expr {[mean_clock_arrival clk slow] - $bank_delay}]
 # A BUFx12 at the root adds about 24 ps at SS: the first guess takes them
 # all at once, and single ones follow until the pins are within 12 ps.
 set added 0
 set input [[$block findInst bank_clk_root] findITerm A]
 proc add_delay {count} {
-  upvar added added input input block block buffer buffer port port
+  upvar added added input input block block buffer buffer
   for {set i 0} {$i < $count} {incr i} {
-    lassign [[$input getInst] getLocation] x y
-    $input disconnect
-    $input connect [trunk_buffer bank_clk_delay$added $x $y $port]
-    set input [[$block findInst bank_clk_delay$added] findITerm A]
+    set input [buffer_ahead $input bank_clk_delay$added]
     incr added
   }
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  estimate_parasitics -placement
+  legalize
 }
 set first [expr {int(($target - [bank_pin_arrival]) / 24.0)}]
 if {$first > 0} {
@@ -165,16 +175,6 @@ set flop [$block findInst $::ipw_divider_flop]
 lassign [$flop getLocation] x y
 set divider_net [trunk_buffer axi_divider_clk $x $y $port]
 [$flop findITerm CLK] connect $divider_net
-proc axi_insert {input name} {
-  upvar block block buffer buffer
-  lassign [[$input getInst] getLocation] x y
-  set net [$input getNet]
-  $input disconnect
-  $input connect [trunk_buffer $name $x $y $net]
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  estimate_parasitics -placement
-  return [[$block findInst $name] findITerm A]
-}
 # The clock takes its own inverter from the flop's output, apart from the
 # divider's inverter that carries clk_axi_high to the registers as data, and
 # the clock's cells and nets up to the buffer that clk_axi is defined on are
@@ -192,16 +192,21 @@ $clock_net setSigType CLOCK
 [$clock_buffer findITerm A] connect $clock_net
 $clock_invert setLocation $x $y
 $clock_invert setPlacementStatus PLACED
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-estimate_parasitics -placement
+legalize
+# Each mean walks every register's latency, so both are taken once a step.
 set added_axi 0
 set axi_input [[$block findInst axi_divider_clk] findITerm A]
-while {[mean_clock_arrival clk_axi slow] < [mean_clock_arrival clk slow] - 12.0 && $added_axi < 30} {
-  set axi_input [axi_insert $axi_input axi_clk_delay$added_axi]
+set axi_mean [mean_clock_arrival clk_axi slow]
+set core_mean [mean_clock_arrival clk slow]
+while {$axi_mean < $core_mean - 12.0 && $added_axi < 30} {
+  set axi_input [buffer_ahead $axi_input axi_clk_delay$added_axi]
+  legalize
   incr added_axi
+  set axi_mean [mean_clock_arrival clk_axi slow]
+  set core_mean [mean_clock_arrival clk slow]
 }
 puts [format "cts_post.tcl: divider clocked from the port, %d delay buffers; clk_axi registers' mean %.1f ps, clk registers' mean %.1f ps, SS" \
-  $added_axi [mean_clock_arrival clk_axi slow] [mean_clock_arrival clk slow]]
+  $added_axi $axi_mean $core_mean]
 set kept [list $flop $clock_invert $clock_buffer [$block findInst axi_divider_clk]]
 for {set i 0} {$i < $added_axi} {incr i} {
   lappend kept [$block findInst axi_clk_delay$i]
@@ -209,17 +214,8 @@ for {set i 0} {$i < $added_axi} {incr i} {
 set_dont_touch [get_cells [lmap inst $kept {$inst getName}]]
 set_dont_touch [get_nets [list [$flop_output getName] [$clock_net getName]]]
 
-# Scan enable tree
-# The top's SDC holds scan_en at 0 in the flow as in sign-off's functional
-# mode, so no repair buffered it: on the routed top of top-route-03 it was one
-# net to every scan flop and clock gate of the top, with a slew of 500 ns at
-# sign-off in both modes. Its tree is built here with the case analysis
-# lifted, and the analysis put back for the repair that follows.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design_helper
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-set_case_analysis 0 [get_ports scan_en]
-puts "cts_post.tcl: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins from its port after repair"
+# The scan enable is timed free in the flow (the top's SDC), so placement's
+# repair has built its tree.
+puts "cts_post.tcl: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins from its port"
 
 source flow/common/cts_post.tcl
