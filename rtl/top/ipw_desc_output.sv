@@ -22,23 +22,34 @@ module ipw_desc_output #(
 
   logic [1:0] spare_valid;
   logic [1:0][WIDTH-1:0] spare_data;
-  logic load;
   logic [1:0] next_valid;
   logic [1:0][WIDTH-1:0] next_data;
+  logic [1:0] spare_kept;
+  logic [1:0] valid_unless_ready;
+  logic [1:0][WIDTH-1:0] data_unless_ready;
 
   // The queue only hands over when the spare is empty, so an offered pair
   // always has a place whatever the ready does in this cycle.
   assign in_room = !spare_valid[0];
-  assign load = out_ready || !out_valid[0];
 
-  // spare pair
+  // Everything that does not depend on qm_desc_ready is worked out first,
+  // and the ready then selects in the last gate before each flop. Written
+  // as an enable (ready or no valid pair), Yosys extracts that enable and
+  // puts the ready two gates before the flops; as an AND-OR it cannot, and
+  // the ready's path from the port, which has 329 ps, ends in one gate.
+  assign next_valid = spare_valid[0] ? spare_valid : in_valid;
+  assign next_data = spare_valid[0] ? spare_data : in_data;
+  assign spare_kept = in_valid[0] ? in_valid : spare_valid;
+  assign valid_unless_ready = out_valid[0] ? out_valid : next_valid;
+  assign data_unless_ready = out_valid[0] ? out_data : next_data;
+
+  // spare pair: emptied whenever the output registers load, else it keeps
+  // its pair or catches the offered one
   always_ff @(posedge clk) begin
     if (!valid_clear_n) begin
       spare_valid <= '0;
-    end else if (load) begin
-      spare_valid <= '0;
-    end else if (in_valid[0]) begin
-      spare_valid <= in_valid;
+    end else begin
+      spare_valid <= {2{!out_ready && out_valid[0]}} & spare_kept;
     end
   end
 
@@ -48,22 +59,18 @@ module ipw_desc_output #(
     end
   end
 
-  // output registers
-  assign next_valid = spare_valid[0] ? spare_valid : in_valid;
-  assign next_data = spare_valid[0] ? spare_data : in_data;
-
+  // output registers: the next pair with the ready, else the held pair, or
+  // the next pair while none is held
   always_ff @(posedge clk) begin
     if (!valid_clear_n) begin
       out_valid <= '0;
-    end else if (load) begin
-      out_valid <= next_valid;
+    end else begin
+      out_valid <= ({2{out_ready}} & next_valid) | ({2{!out_ready}} & valid_unless_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= next_data;
-    end
+    out_data <= ({2*WIDTH{out_ready}} & next_data) | ({2*WIDTH{!out_ready}} & data_unless_ready);
   end
 
   assign empty = !out_valid[0] && !spare_valid[0];
