@@ -2,15 +2,15 @@
 // offers and pops as the queue, but a pop at once, so its first bit is the
 // queue's head valid as the queue would have it without the pop register.
 // It stands beside the scheduler, which then decides from its own flops.
-module ipw_offer_ready (
+module ipw_offer_ready #(
+  parameter int DEPTH = 4
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic offer,
   input  logic pop,
   output logic ready
 );
-
-  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] kept_valid;
