@@ -7,6 +7,7 @@
 # first input at top-route-05's first placement). The repair here works
 # with ideal clocks on the same endpoints as the later ones
 # (TNS_END_PERCENT), and detailed placement legalizes what it adds.
+source flow/ipw_top/tie_split.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 report_worst_slack -max
