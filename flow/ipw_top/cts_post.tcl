@@ -211,6 +211,10 @@ set kept [list $flop $clock_invert $clock_buffer [$block findInst axi_divider_cl
 for {set i 0} {$i < $added_axi} {incr i} {
   lappend kept [$block findInst axi_clk_delay$i]
 }
+# The kept cells get their supply pins first: global_connect passes over a
+# dont_touch cell, and sign-off found the divider clock's ten cells on no
+# supply net on top-route-04.
+global_connect
 set_dont_touch [get_cells [lmap inst $kept {$inst getName}]]
 set_dont_touch [get_nets [list [$flop_output getName] [$clock_net getName]]]
 
