@@ -69,3 +69,13 @@ from = ["scan_in"]
 to = ["u_bank_*.scan_in"]
 modes = ["func"]
 reason = "with scan_en held at 0 every scan multiplexer takes its functional input, so the scan inputs, which the func SDC leaves untimed, reach no flop; shift mode times them against clk"
+
+# The clock divider's flop is clocked from the clk port through its own
+# delay buffers, ahead of the register tree, so that clk_axi, which it
+# drives through the AXI4-Lite clock tree, reaches its registers at clk's
+# mean arrival (flow/ipw_top/cts_post.tcl). It is on a port path only
+# through rst_n, which holds the divider. Sign-off on top-route-04 read it
+# 197 ps before the mean at SS, the only port register outside the window.
+[[timing.offset]]
+name = ["u_clock_divider/clk_axi_high*"]
+reason = "the divider's flop is clocked ahead of the tree so that clk_axi reaches its registers at clk's mean arrival; it meets rst_n only"
