@@ -65,6 +65,7 @@ module ipw_schedule
   logic discard;
   logic first_pending;
   logic [8:0] remaining;
+  logic last_left;
   logic [NUM_BANKS-1:0] stripe;
   logic [BODY_INDEX_W-1:0] next_index;
   logic [DEST_W-1:0] copy_mask;
@@ -168,7 +169,9 @@ module ipw_schedule
   // slot decision
   assign is_header = cell_valid && cell_sop;
   assign is_body = cell_valid && !cell_sop;
-  assign last_cell = (remaining == 9'd1);
+  // The last body cell is known from a flop that follows remaining == 1, so
+  // the count's compare stays off the decision's path into the offer pops.
+  assign last_cell = last_left;
 
   assign close_now = closing || (open && is_header);
   assign body_now = !closing && open && is_body && (last_cell || next_ready);
@@ -295,6 +298,7 @@ module ipw_schedule
       discard <= 1'b0;
       first_pending <= 1'b0;
       remaining <= '0;
+      last_left <= 1'b0;
       stripe <= NUM_BANKS'(1);
       copy_mask <= '0;
       turn_mask <= '1;
@@ -316,6 +320,7 @@ module ipw_schedule
       if (header_now) begin
         first_pending <= 1'b1;
         remaining <= cell_body_cells;
+        last_left <= (cell_body_cells == 9'd1);
         open <= !cell_nobody && !cell_eop;
         closing <= !cell_nobody && cell_eop;
         packet_done <= cell_nobody;
@@ -326,6 +331,7 @@ module ipw_schedule
         stripe <= stripe_next;
         first_pending <= 1'b0;
         remaining <= remaining - 1'b1;
+        last_left <= (remaining == 9'd2);
         if (last_cell || cell_eop) begin
           open <= 1'b0;
         end
