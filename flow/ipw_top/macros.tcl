@@ -87,3 +87,38 @@ if {$members < 100} {
 }
 puts [format "AXI4-Lite fence: %d cells in %.1f x %.2f um at %.3f %.3f" \
   $members $fence_width $fence_height $fence_x0 $fence_y0]
+
+# Descriptor output region
+# The descriptor output stage takes qm_desc_ready with 329 ps left and drives
+# the qm_desc_* outputs with 329 ps left, both across 115 um of M7 over the
+# north bank row, so its registers belong at the spine's north side under
+# the queue manager's descriptor pins (flow/ipw_top/pins.tcl puts the north
+# pins over the 160 um west and east of the die's middle, the descriptor
+# pins first). Left to global placement they moved from run to run: their
+# input and output paths missed by 41.5 and 33.5 ps placed on top-route-05,
+# 46.0 and 80.4 ps on top-route-06, and the stage was the worst group after
+# every repair since top-route-03. The region is inclusive: the stage's
+# cells stay inside it, and other cells may stand there too. It spans the
+# descriptor pins, from 80 um west of the die's middle to 20 um east of it,
+# and is 30 rows tall at the spine's north edge.
+set desc_width [expr {round(100.0 / $x_grid) * $x_grid}]
+set desc_height [expr {30 * $row_height}]
+set desc_x0 [down_to [expr {$die_width / 2 - 80.0}] $x_grid]
+set desc_y0 [expr {$north_y - $desc_height}]
+set region [odb::dbRegion_create $block desc_output_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($desc_x0 * $dbu)}] [expr {round($desc_y0 * $dbu)}] \
+  [expr {round(($desc_x0 + $desc_width) * $dbu)}] [expr {round(($desc_y0 + $desc_height) * $dbu)}]
+set group [odb::dbGroup_create $region desc_output_group]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_desc_queue/u_output/* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members < 100} {
+  error "macros.tcl: only $members cells for the descriptor output region"
+}
+puts [format "Descriptor output region: %d cells in %.1f x %.2f um at %.3f %.3f" \
+  $members $desc_width $desc_height $desc_x0 $desc_y0]
