@@ -301,6 +301,17 @@ Changes after the freeze, each with its reason:
   -47.1 ps, on the scheduler's take, which loaded about 900 flops of the
   skid buffer and head register, and on its reservation into the
   descriptor queue's room flag (top-route-05).
+* The descriptor output stage takes ``qm_desc_ready`` in the last gate before
+  each output register, with the held and next pairs selected ahead of it,
+  and the spare's valid alike, with the same function cycle for cycle. As an
+  enable (ready or no valid pair) Yosys put the ready two complex gates
+  before the flops; the stage's input side was the worst path after global
+  routing on top-route-05 (-62.9 ps).
+* The scheduler's last-cell flag is a flop that follows the remaining count
+  (set where the count is loaded with one cell, or steps down from two),
+  with the same function cycle for cycle, so that the count's compare leaves
+  the loop from the decision into the offer pops, the worst placed path of
+  top-route-06 (-116.6 ps).
 
 Top pipeline
 ------------

@@ -37,6 +37,15 @@ bank-eco-02, sign-off 2   437bf90   ipw_bank signed    +6.1     0        +5.2   
 top-route-04              44ebc05   ipw_top  tree      -99      -47,520  -19.1    n/a       n/a   148,586    n/a
 top-route-04, routed      44ebc05   ipw_top  global    -67      -14,812  +1.9     0         n/a   148,586    n/a
 bank M5 trial             2bdb204   ipw_bank routed    +19.6    0        n/a      0         0     11,856     n/a
+top-route-05a             22783f4   ipw_top  placed    -481.7   -428,921 n/a      not run   n/a   148,586    n/a
+top-route-05b             see text  ipw_top  placed    -47.1    -1,796   n/a      not run   n/a   148,586    n/a
+top-route-05              7d7ed4c   ipw_top  placed    -41.5    -865     n/a      not run   n/a   148,586    45,216
+top-route-05              7d7ed4c   ipw_top  tree      -70.1    -3,758   -18.2    n/a       n/a   148,586    n/a
+top-route-05, routed      7d7ed4c   ipw_top  global    -62.9    -2,412   -9.8     0         n/a   148,586    n/a
+top-signoff-02            b39a56e   ipw_top  signed    -92.6    -24,900  -113.4   0         0     148,586    see text
+top-route-06              3e1ae2a   ipw_top  placed    -116.6   -2,581   n/a      not run   n/a   148,586    n/a
+top-route-07              e5ba59a   ipw_top  placed    -362.9   -13,587  n/a      not run   n/a   148,586    n/a
+top-route-08              3891b9e   ipw_top  placed    -31.0    -2,304   n/a      not run   n/a   148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -102,3 +111,23 @@ grid's M5 straps at 2.7 um instead of 5.4 um, in a copy outside the
 repository, taken to GDS without the ECO: its row is the flow's final report,
 and its static drop was read by ``signoff run --only ir`` (7.4 mV at the same
 clock leaf buffer as before; runs/bank-route-01.rst). It was not kept.
+
+Top-route-05 is the flow of ``7d7ed4c`` with the RTL of ``74a7ebe`` (the
+scheduler's own copy of the offer queues' valid bits, the ingress queue and
+the descriptor queue's room), from synthesis (runs/top-route-05.rst).
+Top-route-05a and 05b are its placements on the RTL of ``22783f4``: 05a
+before placement had a repair of its own and with ``scan_en`` still timed,
+05b with the placement repair and ``scan_en`` untimed as committed in
+``7d7ed4c``. Its tree row is the flow's after the tree's repair, its routed
+row the flow's after global routing and its repair, hold being the flow's
+with both corners loaded. Its cells are the placed instance count after
+placement's repair. Top-signoff-02 is top-route-04 taken through detailed
+routing, fill and GDS and its whole sign-off run, from a checkout of
+``b39a56e`` (runs/top-signoff-02.rst): setup -92.6 ps at SS on 945
+endpoints, hold -113.4 ps (shift, SS), DRC clean on the windows checked,
+LVS traced clean. Top-route-06 adds the descriptor output stage's change and
+one tie cell a load; top-route-07 the scheduler's last-cell flop, which
+took the scheduler's loops to -23 ps, while the descriptor output stage,
+placed by global placement away from its pins, missed by 363 ps on its
+input and 292 ps on its output side. Top-route-08 puts the stage in a
+region under its pins (runs/top-route-05.rst).

@@ -12,3 +12,18 @@ ipw_bank,setup_slack_ns,0.006127
 ipw_bank,synth_cells,10491
 ipw_bank,timed_endpoints,10103
 ipw_bank,wire_length_um,141703
+ipw_top,bench_read_latency_cycles,6
+ipw_top,bench_throughput_pct,99.18
+ipw_top,cell_area_um2,6808.64
+ipw_top,core_area_um2,148586
+ipw_top,die_area_um2,150708
+ipw_top,excepted_endpoints,50
+ipw_top,exceptions,7
+ipw_top,hold_slack_ns,-0.113377
+ipw_top,multicycles,3
+ipw_top,period_ns,0.941
+ipw_top,power_mw,364.747
+ipw_top,setup_slack_ns,-0.092555
+ipw_top,synth_cells,37073
+ipw_top,timed_endpoints,42129
+ipw_top,wire_length_um,931025

@@ -20,79 +20,83 @@ top (flops blue, logic orange, buffers green).
 Figures come from the runs named in each row, and `runs/runs.rst` gives each
 run's commit. The bank figures are from the routed bank after its ECO,
 rebuilt from `82eac27` (bank-eco-02; its sign-off was run again on the RTL
-of `437bf90` with the same timing figures), the top's from two runs: the
-routed top of `257d29c` and its whole sign-off run (top-route-03,
-runs/top-signoff-01.rst), and the top of `cbac294` with the RTL of `437bf90`
-through global routing (top-route-04, runs/top-route-04.rst).
+of `437bf90` with the same timing figures). The top's come from three runs:
+the routed top-route-04 and its whole sign-off run (flow of `44ebc05`, RTL
+of `437bf90`; runs/top-signoff-02.rst), top-route-05 through global routing
+(flow of `7d7ed4c`, RTL of `74a7ebe`; runs/top-route-05.rst), and the
+placement of top-route-08 (`3891b9e`, this commit's RTL and floorplan).
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank setup and hold, every mode and corner, extracted | 0 or better | setup +6.1 ps, hold +5.2 ps (sign-off) | bank-eco-02 |
-| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -395 ps placed; -99 ps on 1,357 endpoints after the tree and repair; -67 ps on 755 endpoints (-14.8 ns) after global routing and its repair (flow, both corners loaded); -80 ps at SS with one corner loaded, hold +5 ps at SS and +10 ps at FF | top-route-04 |
-| top setup and hold, every mode and corner, extracted | 0 or better | setup -1,177 ps, hold -713 ps (sign-off; `clk_axi` 636 ps after `clk`, since balanced in top-route-04) | top-signoff-01 |
-| sustained ingress hold time | at least 99% | 99.18% (sign-off's bench, RTL of `437bf90`; 99.37% before) | bank sign-off on `437bf90` |
+| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -31.0 ps (TNS -2.3 ns), with placement's own repair; -41.5 ps at top-route-05 | top-route-08 |
+| top setup and hold after global routing (flow) | 0 or better | setup -62.9 ps on 93 endpoints (-2.4 ns), hold -9.8 ps, both corners loaded | top-route-05 |
+| top setup and hold, every mode and corner, extracted | 0 or better | setup -92.6 ps on 945 endpoints, hold -30.7 ps (func), -113 ps (shift) (sign-off) | top-signoff-02 |
+| sustained ingress hold time | at least 99% | 99.18% (sign-off's bench, on every RTL change since `437bf90`) | top-signoff-02 and the function checks |
 | egress read latency without contention | at most 6 cycles | 6 | bench `latency` |
-| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches (RTL of `437bf90`) | sign-off's function checks on `437bf90` |
+| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches (RTL of `437bf90`); passing on `74a7ebe` | top-signoff-02, function checks |
 | partition utilization | 53% | 53.5% placed, 55.6% routed | bank-place-03, bank-route-01 |
 | SRAM macros as placed | 32 | 32 (4 per bank) | top-place-02 |
-| cells as placed | about 173,000 | 143,004 (8 x 13,003 + 38,980); planned size corrected | bank-place-03, top-place-02 |
-| SLVT share per level | at most 32% | bank 18.9%, top 21.7% routed | `make targets`, top-signoff-01 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30, 18 of 20; bank 30 of 30, 19 of 20 (RTL of `437bf90`) | sign-off's function checks on `437bf90` |
-| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 1.03%, top 2.66% (sign-off), 3.69% together | bank-eco-02, top-signoff-01 |
+| cells as placed | about 173,000 | 143,004 at the freeze (8 x 13,003 + 38,980); planned size corrected | bank-place-03, top-place-02 |
+| SLVT share per level | at most 32% | bank 18.9%, top 22.9% routed | `make targets` on top-signoff-02 |
+| mutants | 26 of 30, 14 of 20 | pass on `74a7ebe` and `437bf90`, with the two known survivors (runs/mutants-01.rst) | function checks |
+| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 1.03% (sign-off); top 2.66% at top-signoff-01, not measured at top-signoff-02 | bank-eco-02, top-signoff-01 |
 | bank routing, DRC, LVS, antennas | clean | clean (sign-off) | bank-eco-02 |
-| spine global route | no overflow | none: converged in four extra iterations | top-route-03, top-route-04 |
-| top routing, DRC, LVS | clean | no violation after detailed routing, DRC clean (314 windows), LVS traced clean (sign-off) | top-signoff-01 |
-| top sign-off run, both modes | pass | FAIL: 22 checks passed; slack, clocks, electrical, ir, rtl, record failed, and structure, crossings and levels, since mended | top-signoff-01 |
+| spine global route | no overflow | none: converged in nine extra iterations | top-route-05 |
+| top routing, DRC, LVS | clean | no violation after detailed routing, DRC clean (314 windows), LVS traced clean (sign-off) | top-signoff-02 |
+| top sign-off run, both modes | pass | FAIL: 23 checks passed; grid and record failed (both mended), rtl, ir, slack, clocks, electrical and levels open | top-signoff-02 |
 
 The design is **not signed off**. What is closed:
 
 * specification, interface, review table and integration notes (`doc/`),
-  with the RTL frozen as of `0c806c5` and two changes after the freeze, each
-  for a reason from a report (specification, "RTL freeze");
+  with the RTL frozen as of `0c806c5` and the changes after the freeze each
+  made for a reason from a report (specification, "RTL freeze");
 * full RTL of both levels, the reference model and the self-checking bench
   (twelve runs, all passing, also as gate-level netlists), mutants, line and
   branch coverage, and a four-state reset simulation;
 * the bank to GDS: clock tree, routing, a scripted ECO on the routed
   database, per-corner views, and a sign-off run that passes every check but
   the static drop;
-* the first whole pass of the top (issue 3): scan chains, the planned clock
-  tree with the banks' trunk, global routing without overflow, detailed
-  routing without violation, fill, GDS, the top's abstract views, a whole
-  sign-off run in both modes, and the project's scan shift simulation (all
-  20 chains pass), flat timing and targets on the routed top
-  (runs/top-signoff-01.rst);
-* `clk_axi` against `clk` in the flow (runs/top-route-04.rst): the
-  AXI4-Lite logic in a fence at the `clk` entry, the divider clocked from the
-  port with its clock path kept from repair, `clk_axi` within 12 ps of
-  `clk`'s mean at SS, the paths between them timed, the read given a whole
-  cycle from a core register (RTL `437bf90`), and `scan_en` buffered.
+* placed timing at both levels within 5% of the period at SS (issue 2):
+  the top at -31.0 ps on top-route-08, after three RTL changes that take the
+  scheduler's loops off the offer queues, the ingress data and the count's
+  compare, placement's own setup repair, and a region for the descriptor
+  output stage under its pins (runs/top-route-05.rst);
+* the first whole passes of the top (issue 3): top-route-03 and top-route-04
+  through detailed routing without violation, fill, GDS, abstract views and
+  whole sign-off runs in both modes (runs/top-signoff-01.rst,
+  runs/top-signoff-02.rst), with the project's scan shift simulation (all 20
+  chains pass on both), flat timing and targets on the routed tops;
+* `clk_axi` against `clk` (runs/top-route-04.rst): at top-signoff-02 the
+  AXI4-Lite paths no longer fail, the port skew is down to the divider's
+  flop, listed as clocked apart, and the scan enable is buffered.
 
 What is open, each with its figure in `signoff/pending`:
 
-* the top's timing (issue 2): after global routing top-route-04 misses by
-  67 ps on 755 endpoints (flow), nearly all on the scheduler's loop through
-  the offer queues, with `clk_axi` now 70 ps after `clk` at SS once the
-  repair has run (set within 12 ps before it) and 20 `clk_axi` paths into
-  `clk` missing by up to 17 ps; placed with ideal clocks it stands at -395
-  ps against -47 ps; the descriptor output stage from `qm_desc_ready`, worst
-  in top-route-03, needs its port budget or a change to the stage, since the
-  sum of its setup and hold slack is negative (runs/top-route-04.rst);
-* the top's sign-off misses of top-signoff-01 that top-route-04 does not
-  address: port skew (67.6 ps against 47 ps), a clock slew of 201 ps behind a
-  clock gate's clone, the static drop at the builder's delay buffers at the
-  `clk` entry (2.66% against 2%), and the `rtl` check, which finds 682
-  registers that differ from the RTL or cannot be matched to it: synthesis
-  rebuilt the descriptor queue's entry memory with its words paired and gave
-  some registers other names (equivalence and the gate-level bench pass);
-* flat timing: the write broadcast from the west end misses the eastern
-  banks' input registers by up to 170 ps at SS;
+* the top's sign-off timing: setup -92.6 ps on 945 endpoints at
+  top-signoff-02, on the AXI4-Lite read's second cycle through the rewrite
+  table's 32-row multiplexer, the descriptor output stage and the release
+  port's input register; shift hold -113 ps on the scan inputs, which the
+  flow now times for hold (`7d7ed4c`); top-route-05 stands at -62.9 ps on
+  93 endpoints after global routing (flow), and is being routed;
+* the top's electrical and grid failures at top-signoff-02 (a tie cell that
+  drove 64 gates, the divider clock's cells on no supply net), mended in the
+  flow (`12a76e0`, `3e1ae2a`) but not yet routed; with them, the top's
+  static drop, which sign-off could not measure;
+* a clock slew of 91 ps against 60 ps at TT behind a clock gate of the
+  scheduler whose leaf net spans 148 um;
+* the `rtl` check, which finds 682 registers that differ from the RTL or
+  cannot be matched to it: synthesis rebuilt the descriptor queue's entry
+  memory with its words paired and gave some registers other names
+  (equivalence and the gate-level bench pass);
+* flat timing: the write broadcast misses the far banks' input registers by
+  69 ps at SS (170 ps at top-signoff-01); the skew across levels, which
+  `make targets` reads as 208 ps because it counts the divider's flop;
 * the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV;
-  a trial with the M5 straps at half the pitch read the same drop at the
-  same buffer, so the buffer's size or place is the next fix, and it needs
-  the bank routed again (runs/bank-route-01.rst);
-* the top routed again with the flow of `cbac294`, its sign-off run and
-  `make handoff` (the views of top-signoff-01 were written by the same
-  script, outside the rule, since the rule would first rebuild the top);
+  the M5 strap trial left it unchanged, so splitting the buffer's load is
+  the next fix, and it needs the bank routed again (runs/bank-route-01.rst);
+* top-route-08 taken through the tree, routing and sign-off, and
+  `make handoff` on it;
 * the late change (ECO), which follows closure.
 
 ![routed top](runs/ipw_top_route.png)
@@ -103,12 +107,12 @@ descriptor queue and registers along the spine's west and middle part, and
 the read return's stages beside the bank columns (flops blue, logic orange,
 buffers green).
 
-![top-route-04 after global routing](runs/ipw_top_place.png)
+![top-route-05 after global routing](runs/ipw_top_place.png)
 
-Top-route-04 after global routing: the AXI4-Lite logic in its fence at the
-south side of the spine's centre, outlined, with the divider and the clock
-buffers of `clk_axi` beside the `clk` entry; the south-west corner no longer
-holds any of it.
+Top-route-05 after global routing: the scheduler, its offer copies and the
+descriptor queue in the middle of the spine, the ingress in the west
+column, and the AXI4-Lite logic in its fence at the south side of the
+spine's centre.
 
 Weaknesses known and left as they are:
 
@@ -130,11 +134,11 @@ Weaknesses known and left as they are:
   through Yosys, where an `if` becomes a multiplexer, so they can show an
   unknown that the RTL would not;
 * `make signoff` has not run end to end; its steps ran one by one on the
-  routed top of top-route-03;
+  routed tops of top-route-03 and top-route-04;
 * the flow's make rules rebuild from synthesis when an RTL file is newer
   than the results: editing RTL while a run of the top goes on restarts its
-  later steps from synthesis (seen in this session's final stage, stopped
-  within a minute);
+  later steps from synthesis (seen once, at top-route-03's final stage,
+  stopped within a minute);
 * the top's global placement makes a single timing-driven pass, because the
   stock passes abort inside OpenSTA on this netlist; which single pass
   completes depends on the netlist, so an RTL change can bring the abort back
@@ -145,15 +149,27 @@ Weaknesses known and left as they are:
 * the clock nets' spacing rule is taken off in the global-routing hook,
   after the tree builder has put it on; asking the builder for no rule at the
   source would be the simpler place, and needs the tree run again;
-* rewriting the descriptor output stage so that `qm_desc_ready` selects the
-  register input directly does not change the netlist: Yosys extracts the
-  same enable (`ready` or not valid) from either form.
+* the descriptor output stage's rewrite (`747780e`, the ready in the last
+  gate) was not shown to help on its own: the stage's placed misses moved
+  with global placement from -33 to -363 ps until the region held it
+  (top-route-05 to 08);
+* the top's placed figure moved by up to 330 ps between netlists that
+  differ a little (-41.5, -116.6, -362.9 and -31.0 ps on top-route-05 to
+  08), so one placement meeting the bar says little about the next;
+* `make targets` counts the divider's flop among the top's registers for the
+  skew across levels, although it is clocked ahead of the tree on purpose,
+  and it estimates the top's drop with its own analysis when sign-off has
+  not measured it;
+* the stage stamps are written when `make` starts: a stage input edited
+  while a run goes on makes the next `make` redo that stage (top-route-06's
+  placement ran twice).
 
 ## Test
 
 The test command is `bash .ci/run`, which calls `make ci` (about 13 minutes
-on the 15-core machine, last run on commit `0cab3d1` in a clean clone with an
-empty HOME; it passed). It runs, with eight flow threads:
+on the 15-core machine alone, 17 minutes beside two flow runs; last run on
+commit `3e1ae2a` in a clean clone with an empty HOME, where it passed). It
+runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
   on `ipw_bank`;
