@@ -62,3 +62,29 @@ from 2,710 to 945 failing endpoints, hold from -713 to -113 ps, the port
 skew down to the one listed register, the scan enable buffered (its 500 ns
 of slew gone), and the AXI4-Lite readies' output hold of -369 ps gone:
 ``clk_axi`` now reaches its registers with ``clk``.
+
+Project scripts on the routed top
+---------------------------------
+
+Run from the same checkout on top-signoff-02's database, netlists and
+parasitics:
+
+=================== ========================================================= ========
+script              result                                                    verdict
+=================== ========================================================= ========
+scan shift          the top's four chains shifted through (three on ``clk``   PASS
+                    of 2,713 and 2,714 flops, one on ``s_axi_aclk`` of 98);
+                    the bank's chains were not run again on the bank
+flat timing         SS func setup -92.6 ps (989 endpoints), hold -34.3 ps;    FAIL
+                    between the levels setup -69.3 ps (the write broadcast
+                    into the far banks; -170 ps at top-signoff-01), hold
+                    +9.4 ps; SS shift hold -116.9 ps; FF func setup
+                    +68.4 ps, hold -19.2 ps (between the levels +1.1 ps)
+targets             channels, pin sides, routing layers and the SLVT share    FAIL
+                    (22.9% at the top, 18.9% in the bank) pass; the skew
+                    across levels reads 208 ps against 47 ps, from the
+                    divider's flop at 273.2 ps (the banks' registers at
+                    464.7 to 526.9 ps); the drop of both levels reads
+                    5.21% with the script's own estimate of the top
+                    (4.18%), since sign-off could not measure it
+=================== ========================================================= ========

@@ -65,8 +65,9 @@ The design is **not signed off**. What is closed:
 * the first whole passes of the top (issue 3): top-route-03 and top-route-04
   through detailed routing without violation, fill, GDS, abstract views and
   whole sign-off runs in both modes (runs/top-signoff-01.rst,
-  runs/top-signoff-02.rst), with the project's scan shift simulation (all 20
-  chains pass on both), flat timing and targets on the routed tops;
+  runs/top-signoff-02.rst), with the project's scan shift simulation (the
+  top's four chains pass on both, the banks' chains on the routed bank),
+  flat timing and targets on the routed tops;
 * `clk_axi` against `clk` (runs/top-route-04.rst): at top-signoff-02 the
   AXI4-Lite paths no longer fail, the port skew is down to the divider's
   flop, listed as clocked apart, and the scan enable is buffered.
