@@ -42,10 +42,13 @@ top-route-05b             see text  ipw_top  placed    -47.1    -1,796   n/a    
 top-route-05              7d7ed4c   ipw_top  placed    -41.5    -865     n/a      not run   n/a   148,586    45,216
 top-route-05              7d7ed4c   ipw_top  tree      -70.1    -3,758   -18.2    n/a       n/a   148,586    n/a
 top-route-05, routed      7d7ed4c   ipw_top  global    -62.9    -2,412   -9.8     0         n/a   148,586    n/a
+top-signoff-03            7d7ed4c   ipw_top  signed    -51.1    -1,699   -18.9    0         0     148,586    see text
 top-signoff-02            b39a56e   ipw_top  signed    -92.6    -24,900  -113.4   0         0     148,586    see text
 top-route-06              3e1ae2a   ipw_top  placed    -116.6   -2,581   n/a      not run   n/a   148,586    n/a
 top-route-07              e5ba59a   ipw_top  placed    -362.9   -13,587  n/a      not run   n/a   148,586    n/a
 top-route-08              3891b9e   ipw_top  placed    -31.0    -2,304   n/a      not run   n/a   148,586    n/a
+top-route-08              3891b9e   ipw_top  tree      -94.8    -7,755   -59.8    n/a       n/a   148,586    n/a
+top-route-08, routed      bcc53bd   ipw_top  global    -36.1    -2,153   +0.6     0         n/a   148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -125,9 +128,14 @@ placement's repair. Top-signoff-02 is top-route-04 taken through detailed
 routing, fill and GDS and its whole sign-off run, from a checkout of
 ``b39a56e`` (runs/top-signoff-02.rst): setup -92.6 ps at SS on 945
 endpoints, hold -113.4 ps (shift, SS), DRC clean on the windows checked,
-LVS traced clean. Top-route-06 adds the descriptor output stage's change and
+LVS traced clean. Top-signoff-03 is top-route-05 taken through
+detailed routing, fill and GDS and its whole sign-off run, from a checkout
+of ``7d7ed4c`` (runs/top-signoff-03.rst): setup -51.1 ps at SS on 130
+endpoints, hold -18.9 ps at FF, DRC clean on the windows checked, LVS
+traced clean. Top-route-06 adds the descriptor output stage's change and
 one tie cell a load; top-route-07 the scheduler's last-cell flop, which
 took the scheduler's loops to -23 ps, while the descriptor output stage,
 placed by global placement away from its pins, missed by 363 ps on its
 input and 292 ps on its output side. Top-route-08 puts the stage in a
-region under its pins (runs/top-route-05.rst).
+region under its pins; its global routing ran with the hook of
+``bcc53bd``, which releases the divider's clock nets (runs/top-route-05.rst).

@@ -139,3 +139,35 @@ of the descriptor queue and of the pins balanced; with the region its input
 and output sides stand at -31.0 and -15.4 ps. Top-route-08 is the commit
 that adds the region, with the RTL of ``e5ba59a``; it meets the plan's bar
 for placed timing, and is taken through the tree and global routing below.
+
+Top-route-08 through the tree and global routing
+------------------------------------------------
+
+================================================ =========================================
+figure                                           top-route-08
+================================================ =========================================
+bank clock pins, SS                              275.6 ps against a target of 266.3 ps
+``clk_axi`` registers' mean, SS, when set        468.2 ps against ``clk``'s 465.5 ps (seven
+                                                 delay buffers ahead of the divider)
+after the tree and its repair                    setup -94.8 ps on 177 endpoints (a body
+                                                 offer copy of bank 7); hold -59.8 ps on
+                                                 the first flop of the ``clk_axi`` chain,
+                                                 from ``scan_in[19]``
+global routing                                   no overflow, after three extra
+                                                 iterations (17.8% of M2 to M7 used),
+                                                 1,007 mm of wire
+after global routing and its repair              setup -36.1 ps on 109 endpoints (the
+                                                 descriptor output registers; -41.0 ps and
+                                                 -2.4 ns in the stage's report), hold
+                                                 +0.6 ps after 266 hold buffers
+================================================ =========================================
+
+The first global routing of top-route-08 stopped in its repair with
+ODB-0373: the repair tried to connect a cell to the divider flop's output
+net, which the tree hook had made dont_touch together with the clock's
+cells, and which also feeds the divider's data inverter. The global-routing
+hook now releases the two clock nets before the repair and keeps the
+cells; after the repair the divider flop's output still drives the clock's
+own inverter directly, and that inverter the ``clk_axi`` buffer (read off
+the database). Top-route-08 after global routing is in the cache for the
+next step, detailed routing.

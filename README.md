@@ -20,31 +20,32 @@ top (flops blue, logic orange, buffers green).
 Figures come from the runs named in each row, and `runs/runs.rst` gives each
 run's commit. The bank figures are from the routed bank after its ECO,
 rebuilt from `82eac27` (bank-eco-02; its sign-off was run again on the RTL
-of `437bf90` with the same timing figures). The top's come from three runs:
-the routed top-route-04 and its whole sign-off run (flow of `44ebc05`, RTL
-of `437bf90`; runs/top-signoff-02.rst), top-route-05 through global routing
-(flow of `7d7ed4c`, RTL of `74a7ebe`; runs/top-route-05.rst), and the
-placement of top-route-08 (`3891b9e`, this commit's RTL and floorplan).
+of `437bf90` with the same timing figures). The top's come from the whole
+sign-off runs of the routed top-route-04 (flow of `44ebc05`, RTL of
+`437bf90`; runs/top-signoff-02.rst) and top-route-05 (flow of `7d7ed4c`, RTL
+of `74a7ebe`; runs/top-signoff-03.rst), and from top-route-08 through global
+routing (`3891b9e` and `bcc53bd`, this commit's RTL, floorplan and flow;
+runs/top-route-05.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank setup and hold, every mode and corner, extracted | 0 or better | setup +6.1 ps, hold +5.2 ps (sign-off) | bank-eco-02 |
-| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -31.0 ps (TNS -2.3 ns), with placement's own repair; -41.5 ps at top-route-05 | top-route-08 |
-| top setup and hold after global routing (flow) | 0 or better | setup -62.9 ps on 93 endpoints (-2.4 ns), hold -9.8 ps, both corners loaded | top-route-05 |
-| top setup and hold, every mode and corner, extracted | 0 or better | setup -92.6 ps on 945 endpoints, hold -30.7 ps (func), -113 ps (shift) (sign-off) | top-signoff-02 |
+| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -31.0 ps (TNS -2.3 ns), with placement's own repair | top-route-08 |
+| top setup and hold after global routing (flow) | 0 or better | setup -36.1 ps on 109 endpoints (-2.2 ns), hold +0.6 ps, both corners loaded | top-route-08 |
+| top setup and hold, every mode and corner, extracted | 0 or better | setup -51.1 ps on 130 endpoints, output setup -45.2 ps, hold -18.9 ps at FF (sign-off) | top-signoff-03 |
 | sustained ingress hold time | at least 99% | 99.18% (sign-off's bench, on every RTL change since `437bf90`) | top-signoff-02 and the function checks |
 | egress read latency without contention | at most 6 cycles | 6 | bench `latency` |
-| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches (RTL of `437bf90`); passing on `74a7ebe` | top-signoff-02, function checks |
+| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches (RTL of `437bf90`); passing on the RTL of `e5ba59a` | top-signoff-02, CI on `849d280` |
 | partition utilization | 53% | 53.5% placed, 55.6% routed | bank-place-03, bank-route-01 |
 | SRAM macros as placed | 32 | 32 (4 per bank) | top-place-02 |
 | cells as placed | about 173,000 | 143,004 at the freeze (8 x 13,003 + 38,980); planned size corrected | bank-place-03, top-place-02 |
 | SLVT share per level | at most 32% | bank 18.9%, top 22.9% routed | `make targets` on top-signoff-02 |
-| mutants | 26 of 30, 14 of 20 | pass on `74a7ebe` and `437bf90`, with the two known survivors (runs/mutants-01.rst) | function checks |
-| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 1.03% (sign-off); top 2.66% at top-signoff-01, not measured at top-signoff-02 | bank-eco-02, top-signoff-01 |
+| mutants | 26 of 30, 14 of 20 | pass on the RTL of `e5ba59a`, with the two known survivors (runs/mutants-01.rst) | CI on `849d280` |
+| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 1.03% (sign-off); top 2.66% at top-signoff-01, not measured since (ipw_top:grid) | bank-eco-02, top-signoff-01 |
 | bank routing, DRC, LVS, antennas | clean | clean (sign-off) | bank-eco-02 |
-| spine global route | no overflow | none: converged in nine extra iterations | top-route-05 |
-| top routing, DRC, LVS | clean | no violation after detailed routing, DRC clean (314 windows), LVS traced clean (sign-off) | top-signoff-02 |
-| top sign-off run, both modes | pass | FAIL: 23 checks passed; grid and record failed (both mended), rtl, ir, slack, clocks, electrical and levels open | top-signoff-02 |
+| spine global route | no overflow | none: converged in three extra iterations | top-route-08 |
+| top routing, DRC, LVS | clean | no violation after detailed routing, DRC clean (314 windows), LVS traced clean (sign-off) | top-signoff-02, top-signoff-03 |
+| top sign-off run, both modes | pass | FAIL: 23 checks passed; grid, levels and record failed (mended since), rtl, ir, slack, clocks and electrical open | top-signoff-03 |
 
 The design is **not signed off**. What is closed:
 
@@ -62,42 +63,45 @@ The design is **not signed off**. What is closed:
   scheduler's loops off the offer queues, the ingress data and the count's
   compare, placement's own setup repair, and a region for the descriptor
   output stage under its pins (runs/top-route-05.rst);
-* the first whole passes of the top (issue 3): top-route-03 and top-route-04
-  through detailed routing without violation, fill, GDS, abstract views and
-  whole sign-off runs in both modes (runs/top-signoff-01.rst,
-  runs/top-signoff-02.rst), with the project's scan shift simulation (the
-  top's four chains pass on both, the banks' chains on the routed bank),
-  flat timing and targets on the routed tops;
-* `clk_axi` against `clk` (runs/top-route-04.rst): at top-signoff-02 the
-  AXI4-Lite paths no longer fail, the port skew is down to the divider's
-  flop, listed as clocked apart, and the scan enable is buffered.
+* the first whole passes of the top (issue 3) and two more: top-route-03,
+  04 and 05 each through detailed routing without violation, fill, GDS and
+  a whole sign-off run in both modes (runs/top-signoff-01.rst to 03), with
+  the project's scan shift simulation (the top's four chains pass, the
+  banks' chains on the routed bank), flat timing and targets on the routed
+  tops of top-route-03 and 04;
+* `clk_axi` against `clk` (runs/top-route-04.rst): since top-signoff-02
+  the AXI4-Lite paths no longer fail, the port skew is down to the divider's
+  flop, listed as clocked apart, and the scan enable is buffered; since
+  top-signoff-03 no hold misses at SS in either mode.
 
 What is open, each with its figure in `signoff/pending`:
 
-* the top's sign-off timing: setup -92.6 ps on 945 endpoints at
-  top-signoff-02, on the AXI4-Lite read's second cycle through the rewrite
-  table's 32-row multiplexer, the descriptor output stage and the release
-  port's input register; shift hold -113 ps on the scan inputs, which the
-  flow now times for hold (`7d7ed4c`); top-route-05 stands at -62.9 ps on
-  93 endpoints after global routing (flow), and is being routed;
-* the top's electrical and grid failures at top-signoff-02 (a tie cell that
-  drove 64 gates, the divider clock's cells on no supply net), mended in the
-  flow (`12a76e0`, `3e1ae2a`) but not yet routed; with them, the top's
-  static drop, which sign-off could not measure;
-* a clock slew of 91 ps against 60 ps at TT behind a clock gate of the
-  scheduler whose leaf net spans 148 um;
-* the `rtl` check, which finds 682 registers that differ from the RTL or
+* the top's sign-off timing at top-signoff-03 (top-route-05): setup
+  -51.1 ps on 130 endpoints, the worst into a clock gate's enable in the
+  scheduler; output setup -45.2 ps on the descriptor output stage, which
+  that run's placement put away from its pins (top-route-08 holds it in a
+  region and stands at -36.1 ps on 109 endpoints after global routing);
+  hold -18.9 ps at FF on 20 scan inputs;
+* the top's electrical and grid failures (a tie cell that drove 64 gates,
+  the divider clock's cells on no supply net), mended in the flow
+  (`12a76e0`, `3e1ae2a`) and not yet routed; with them the top's static
+  drop, which sign-off could not measure since top-signoff-01;
+* a clock slew of 124 ps against 60 ps at TT behind a clock gate of the
+  scheduler; leaving the scheduler ungated would answer this and the worst
+  setup path together;
+* the `rtl` check, which finds 366 registers that differ from the RTL or
   cannot be matched to it: synthesis rebuilt the descriptor queue's entry
   memory with its words paired and gave some registers other names
   (equivalence and the gate-level bench pass);
 * flat timing: the write broadcast misses the far banks' input registers by
-  69 ps at SS (170 ps at top-signoff-01); the skew across levels, which
-  `make targets` reads as 208 ps because it counts the divider's flop;
+  69 ps at SS (top-signoff-02; 170 ps at top-signoff-01); the skew across
+  levels, which `make targets` reads as 208 ps because it counts the
+  divider's flop;
 * the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV;
   the M5 strap trial left it unchanged, so splitting the buffer's load is
   the next fix, and it needs the bank routed again (runs/bank-route-01.rst);
-* top-route-08 taken through the tree, routing and sign-off, and
-  `make handoff` on it;
+* top-route-08 (in the cache after global routing) through detailed
+  routing, sign-off and `make handoff`;
 * the late change (ECO), which follows closure.
 
 ![routed top](runs/ipw_top_route.png)
@@ -108,12 +112,13 @@ descriptor queue and registers along the spine's west and middle part, and
 the read return's stages beside the bank columns (flops blue, logic orange,
 buffers green).
 
-![top-route-05 after global routing](runs/ipw_top_place.png)
+![top-route-08 after global routing](runs/ipw_top_place.png)
 
-Top-route-05 after global routing: the scheduler, its offer copies and the
-descriptor queue in the middle of the spine, the ingress in the west
-column, and the AXI4-Lite logic in its fence at the south side of the
-spine's centre.
+Top-route-08 after global routing: the scheduler, its offer copies and the
+descriptor queue in the middle of the spine, the descriptor output stage in
+its region along the spine's north edge under the queue manager's pins, the
+ingress in the west column, and the AXI4-Lite logic in its fence at the
+south side of the spine's centre.
 
 Weaknesses known and left as they are:
 
@@ -161,6 +166,9 @@ Weaknesses known and left as they are:
   skew across levels, although it is clocked ahead of the tree on purpose,
   and it estimates the top's drop with its own analysis when sign-off has
   not measured it;
+* the scheduler's copy of an offer queue's valid bits (`ipw_offer_ready`)
+  repeats the queue's own valid-bit logic line for line; the queue could
+  take its bits from an instance of the copy, driven by its delayed pop;
 * the stage stamps are written when `make` starts: a stage input edited
   while a run goes on makes the next `make` redo that stage (top-route-06's
   placement ran twice).
