@@ -6,7 +6,9 @@
 # long wires on weak drivers (an INVx1 at 134 ps of slew on the scheduler's
 # first input at top-route-05's first placement). The repair here works
 # with ideal clocks on the same endpoints as the later ones
-# (TNS_END_PERCENT), and detailed placement legalizes what it adds.
+# (TNS_END_PERCENT), and detailed placement legalizes what it adds. The tie
+# cells are split first (flow/ipw_top/tie_split.tcl), so that the repair
+# and the timing after it see one load on each.
 source flow/ipw_top/tie_split.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
