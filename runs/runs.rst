@@ -49,6 +49,7 @@ top-route-07              e5ba59a   ipw_top  placed    -362.9   -13,587  n/a    
 top-route-08              3891b9e   ipw_top  placed    -31.0    -2,304   n/a      not run   n/a   148,586    n/a
 top-route-08              3891b9e   ipw_top  tree      -94.8    -7,755   -59.8    n/a       n/a   148,586    n/a
 top-route-08, routed      bcc53bd   ipw_top  global    -36.1    -2,153   +0.6     0         n/a   148,586    n/a
+bank-eco-02, sign-off 3   4b99708   ipw_bank signed    +6.1     0        +5.2     0         0     11,856     see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -139,3 +140,9 @@ placed by global placement away from its pins, missed by 363 ps on its
 input and 292 ps on its output side. Top-route-08 puts the stage in a
 region under its pins; its global routing ran with the hook of
 ``bcc53bd``, which releases the divider's clock nets (runs/top-route-05.rst).
+
+Bank-eco-02's sign-off was run a third time, on the RTL of ``e5ba59a``
+(checkout ``4b99708``), since the bank's configuration takes the top's RTL
+for its bench and the top's sign-off (levels) refuses a bank report older
+than that RTL: the same timing figures, 41.58 mW, the bench's throughput
+99.18%, 26 checks passed and the static drop open.

@@ -7,23 +7,23 @@ ipw_bank,excepted_endpoints,0
 ipw_bank,exceptions,3
 ipw_bank,hold_slack_ns,0.005196
 ipw_bank,period_ns,0.941
-ipw_bank,power_mw,41.5794
+ipw_bank,power_mw,41.5797
 ipw_bank,setup_slack_ns,0.006127
 ipw_bank,synth_cells,10491
 ipw_bank,timed_endpoints,10103
 ipw_bank,wire_length_um,141703
 ipw_top,bench_read_latency_cycles,6
 ipw_top,bench_throughput_pct,99.18
-ipw_top,cell_area_um2,6808.64
+ipw_top,cell_area_um2,6717.17
 ipw_top,core_area_um2,148586
 ipw_top,die_area_um2,150708
 ipw_top,excepted_endpoints,50
 ipw_top,exceptions,7
-ipw_top,hold_slack_ns,-0.113377
+ipw_top,hold_slack_ns,-0.01887
 ipw_top,multicycles,3
 ipw_top,period_ns,0.941
-ipw_top,power_mw,364.747
-ipw_top,setup_slack_ns,-0.092555
-ipw_top,synth_cells,37073
-ipw_top,timed_endpoints,42129
-ipw_top,wire_length_um,931025
+ipw_top,power_mw,365.246
+ipw_top,setup_slack_ns,-0.051126
+ipw_top,synth_cells,36512
+ipw_top,timed_endpoints,42741
+ipw_top,wire_length_um,937023

@@ -17,8 +17,8 @@ parasitics, SDC, constrained, exceptions, structure, coverage, mutants and
 power (365.25 mW) passed. Of the failures, grid is mended in the flow from
 ``3e1ae2a``; levels failed because the bank's sign-off report predates the
 top's RTL changes, which the bank's configuration includes for its bench,
-and the bank's sign-off was run again on this session's last RTL; record
-failed on the pending row that top-signoff-02 had already made stale. The
+and the bank's sign-off was run again on the RTL of ``e5ba59a`` (OPEN on
+its drop only); record failed on the pending row that top-signoff-02 had already made stale. The
 run's figures: 36,512 cells synthesized, 937 mm of wire, setup -51.1 ps,
 hold -18.9 ps.
 
