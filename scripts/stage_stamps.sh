@@ -20,10 +20,21 @@ for stage in "$@"; do
   prefix=${rest%%:*}
   files=$(printf '%s' "${rest#*:}" | tr ',' ' ')
   prefixes="$prefixes $prefix"
+  # A file that does not exist yet (another level's view, say) enters the
+  # digest by name, so that the stage is run again once it is there.
+  present=""
+  missing=""
+  for file in $files; do
+    if [ -e "$file" ]; then
+      present="$present $file"
+    else
+      missing="$missing $file"
+    fi
+  done
   digest=none
   if [ -n "$files" ]; then
     # shellcheck disable=SC2086
-    digest=$(cat $files | sha256sum | cut -d' ' -f1)
+    digest=$({ [ -z "$present" ] || cat $present; [ -z "$missing" ] || echo "missing:$missing"; } | sha256sum | cut -d' ' -f1)
   fi
   if [ "${STAGE_STAMPS_SEED:-0}" = 1 ]; then
     :
@@ -35,9 +46,9 @@ for stage in "$@"; do
     rm -f "$results/$prefix"*
   fi
   echo "$digest" > "$stamps/$name"
-  if [ -n "$files" ]; then
+  if [ -n "$present" ]; then
     # shellcheck disable=SC2086
-    touch -d @946684800 $files
+    touch -d @946684800 $present
   fi
 done
 
