@@ -35,15 +35,17 @@ export HOLD_SLACK_MARGIN = 10
 # top-route-01 the enables missed their gates by up to 400 ps, in 90 of 180
 # gates: the descriptor output stage (qm_desc_ready), the ingress and its
 # skid buffer, the offer queues, the AXI4-Lite registers, the rewrite table
-# and the release port's buffer (runs/top-cts-02.rst). Their registers keep
-# a plain enable, a multiplexer in front of the flop.
+# and the release port's buffer (runs/top-cts-02.rst); the scheduler
+# followed at top-signoff-03, where a gate's enable gave the worst setup
+# path (-51.1 ps) and its leaf the only clock slew miss. Their registers
+# keep a plain enable, a multiplexer in front of the flop.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export SYNTH_SCRIPT = flow/ipw_bank/synth.tcl
-export IPW_UNGATED_MODULES = ipw_desc_output ipw_fifo ipw_ingress ipw_offer_queue ipw_registers ipw_rewrite_table
+export IPW_UNGATED_MODULES = ipw_desc_output ipw_fifo ipw_ingress ipw_offer_queue ipw_registers ipw_rewrite_table ipw_schedule
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
@@ -102,11 +104,12 @@ export IPW_FLOW_SDC = $(SDC_FILE)
 export IPW_FLOW_EXCEPTIONS = $(TOP_DIR)/flow_exceptions.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# Repair after the tree and after global routing works on the worst 5% of
-# the violating endpoints. On every endpoint it took over 20 minutes for 40 ps
-# with 1,706 endpoints failing by up to 1.1 ns, which only the RTL and the
-# floorplan can close.
-export TNS_END_PERCENT = 5
+# Repair after the tree and after global routing works on every violating
+# endpoint. With 1,706 endpoints failing by up to 1.1 ns that took over 20
+# minutes for 40 ps, and the worst 5% were repaired instead; since
+# top-route-05 about a hundred endpoints fail after global routing, by under
+# 65 ps.
+export TNS_END_PERCENT = 100
 
 # Routing layers
 # M8 and M9 carry only the supply mesh. Global routing needs M8 as a dummy

@@ -45,7 +45,7 @@ module ipw_desc_queue
   localparam int LEVEL_W = $clog2(DEPTH) + 1;
   localparam int ENTRY_W = DEST_NUM_W + HEAD_PTR_W + BODY_PTR_W + 1 + BYTES_W;
 
-  logic [ENTRY_W-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][ENTRY_W-1:0] entry;
   logic [DEPTH-1:0] waiting;
   logic [DEPTH-1:0] closed;
 
