@@ -112,6 +112,8 @@ def measure(level, args, out, run_ir):
     configuration = tomllib.loads((ROOT / "signoff/ipw_bank.toml").read_text())
     power = configuration.get("power", {}).get("macro_mw", {}) if level == "ipw_bank" \
         else {"ipw_bank": args.targets["ir"]["bank_mw"]}
+    offset = [name for entry in tomllib.loads((ROOT / f"signoff/{level}.toml").read_text()).get("timing", {}).get("offset", [])
+              for name in entry["name"]]
     sources = {net: str(results(level) / f"ipw_top_bumps_{net}.loc") for net in ("VDD", "VSS")} if level == "ipw_top" else {}
     environment = os.environ | {
         "TARGETS_LEVEL": level,
@@ -125,6 +127,7 @@ def measure(level, args, out, run_ir):
         "TARGETS_IR": "1" if timing and run_ir else "0",
         "TARGETS_POWER_MW": " ".join(f"{name} {value}" for name, value in power.items()),
         "TARGETS_SOURCES": " ".join(f"{net} {path}" for net, path in sources.items()),
+        "TARGETS_OFFSET": " ".join(offset),
         "PLATFORM_DIR": str(PLATFORM),
     }
     log = out / f"{level}.log"
@@ -275,7 +278,9 @@ def clock(table, figures, missing, targets):
     pins = {name[len("clock_pin_"):-3]: float(value) for name, value in figures["ipw_top"].items()
             if name.startswith("clock_pin_")}
     lost = [name[len("clock_pin_"):] for name in missing["ipw_top"] if name.startswith("clock_pin_")]
-    table.add("clock, top registers", "", f"{top_min:.1f} to {top_max:.1f} ps, mean {top_mean:.1f}", None)
+    apart = figures["ipw_top"].get("clock_registers_offset", "0")
+    table.add("clock, top registers", "",
+              f"{top_min:.1f} to {top_max:.1f} ps, mean {top_mean:.1f} ({apart} clocked apart left out)", None)
     table.add("clock, bank insertion", "", f"{bank_min:.1f} to {bank_max:.1f} ps from its clk pin, mean {bank_mean:.1f}", None)
     for name, arrival in sorted(pins.items()):
         table.add(f"clock, {name} registers", "",

@@ -222,10 +222,24 @@ if {![dict exists $latencies clk]} {
     set arrival [::clock_arrival::at_vertex [lindex [$port vertices] 0] rise]
     set port_arrival [lindex [dict get $arrival clk] 1]
   }
+  # Registers that the level's sign-off configuration clocks apart on
+  # purpose ([[timing.offset]], TARGETS_OFFSET) are counted but not timed.
   set times {}
+  set offset 0
   dict for {pin corners} [dict get $latencies clk] {
+    set apart 0
+    foreach pattern $::env(TARGETS_OFFSET) {
+      if {[string match $pattern $pin] || [string match $pattern/* $pin]} {
+        set apart 1
+      }
+    }
+    if {$apart} {
+      incr offset
+      continue
+    }
     lappend times [expr {1e12 * ([lindex $corners 1] - $port_arrival)}]
   }
+  figure clock_registers_offset $offset
   figure clock_registers [llength $times]
   figure clock_latency_min_ps [format %.2f [tcl::mathfunc::min {*}$times]]
   figure clock_latency_max_ps [format %.2f [tcl::mathfunc::max {*}$times]]
