@@ -73,20 +73,28 @@ BANK_ECO_SETUP_MARGIN = 5
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ipw_bank/eco
 BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 
+# An ECO stage: $(1) the flow, $(2) the source results, $(3) the ECO's
+# results, $(4) keep-outs, $(5) setup margin, $(6) hold margin (none: no
+# hold repair). It runs again when the script, the source database or a
+# setting changes.
+define eco_stage
+	@stamp="$$(cat flow/common/eco_timing.tcl $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6))"; \
+	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "$@: up to date"; \
+	else \
+	  rm -rf $(3) && mkdir -p $(3) && \
+	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
+	    IPW_ECO_KEEPOUT='$(4)' && \
+	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
+	  $(1) do-6_report do-gds && \
+	  echo "$$stamp" > $(3)/eco.stamp; \
+	fi
+endef
+
 .PHONY: bank-eco
 bank-eco: bank-final
-	@stamp="$$(cat flow/common/eco_timing.tcl $(BANK_RESULTS)/6_final.odb | sha256sum | cut -c1-64) $(BANK_ECO_KEEPOUT) $(BANK_ECO_SETUP_MARGIN)"; \
-	if [ -f $(BANK_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(BANK_ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "bank-eco: up to date"; \
-	else \
-	  rm -rf $(BANK_ECO_RESULTS) && mkdir -p $(BANK_ECO_RESULTS) && \
-	  $(BANK_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	    IPW_ECO_SOURCE=$(CURDIR)/$(BANK_RESULTS) IPW_ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
-	    IPW_ECO_KEEPOUT='$(BANK_ECO_KEEPOUT)' && \
-	  cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_final.sdc && \
-	  $(BANK_ECO_FLOW) do-6_report do-gds && \
-	  echo "$$stamp" > $(BANK_ECO_RESULTS)/eco.stamp; \
-	fi
+	$(call eco_stage,$(BANK_ECO_FLOW),$(BANK_RESULTS),$(BANK_ECO_RESULTS),$(BANK_ECO_KEEPOUT),$(BANK_ECO_SETUP_MARGIN),)
 
 # Abstract for the top: LEF and one Liberty view a corner, each corner in a
 # session of its own, since a session with both corners loaded gives the fast
@@ -219,6 +227,17 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_FLOW) finish
+
+# ECO on the routed top, as a variant of its own: sizing on the last setup
+# misses and delay cells on the last hold misses, against the flow's
+# extracted parasitics at both corners, then the stock final report and GDS.
+TOP_ECO_SETUP_MARGIN = 5
+TOP_ECO_HOLD_MARGIN = 10
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/eco
+
+.PHONY: top-eco
+top-eco: top-final
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
 
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v

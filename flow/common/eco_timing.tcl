@@ -1,9 +1,10 @@
 # ECO on the routed database
 # Resizes cells on the last setup misses of the routed block, against the
-# flow's extracted parasitics, moves cells out of the keep-out boxes given,
-# and reroutes only the nets whose pins moved or changed. It reads the base
-# variant's 6_final and writes 6_1_fill of this variant, from which the stock
-# final report and GDS steps follow.
+# flow's extracted parasitics, buffers its hold misses where asked, moves
+# cells out of the keep-out boxes given, and reroutes only the nets whose
+# pins moved or changed. It reads the base variant's 6_final and writes
+# 6_1_fill of this variant, from which the stock final report and GDS steps
+# follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -11,6 +12,9 @@ set source_dir $::env(IPW_ECO_SOURCE)
 read_db $source_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(IPW_FLOW_SDC)
+if {[info exists ::env(IPW_FLOW_EXCEPTIONS)]} {
+  read_sdc $::env(IPW_FLOW_EXCEPTIONS)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $source_dir/6_final.spef
 report_worst_slack -max
@@ -53,6 +57,14 @@ global_route -start_incremental
 # margin keeps the miss from coming back once the nets are extracted again.
 repair_timing -setup -setup_margin $::env(IPW_ECO_SETUP_MARGIN) \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+# Hold, where a margin is given (IPW_ECO_HOLD_MARGIN, in ps): delay cells and
+# buffers, the HB cells freed as after the tree, which legalization then
+# places among the locked cells.
+if {[env_var_or_empty IPW_ECO_HOLD_MARGIN] ne ""} {
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $::env(IPW_ECO_HOLD_MARGIN) -verbose
+}
 
 # Keep-outs, in um
 set dbu [$block getDbUnitsPerMicron]
