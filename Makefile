@@ -163,7 +163,7 @@ scan-sim-bank-bad: bank-place
 	fi
 
 scan-sim-top:
-	SCAN_SIM_DB=$(TOP_RESULTS)/6_final.odb SCAN_SIM_DIR=$(SCAN_SIM_WORK)/ipw_top \
+	SCAN_SIM_DB=$(TOP_FINAL_RESULTS)/6_final.odb SCAN_SIM_DIR=$(SCAN_SIM_WORK)/ipw_top \
 	  openroad -exit -no_splash -no_init scripts/scan_shift_sim.tcl
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift_sim.py \
 	  $(SCAN_SIM_WORK)/ipw_top $(TOP_WORK)/reports/asap7/ipw_top/base/scan_chains.rpt
@@ -235,6 +235,9 @@ TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/eco
 
+# The top as signed off and handed off: the routed top after its ECO
+TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+
 .PHONY: top-eco
 top-eco: top-final
 	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
@@ -245,10 +248,11 @@ top-early: top-synth
 top-clean:
 	rm -rf $(TOP_WORK)
 
-# Top views for chip integration, from the routed top, one corner a session
-top-abstract: top-final
+# Top views for chip integration, from the routed top after its ECO, one
+# corner a session
+top-abstract: top-eco
 	for corner in slow typ fast; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipw_bank_typ.lib' \
 	    IPW_ABSTRACT_SOURCE=6_final IPW_SDC=$(CURDIR)/sdc/ipw_top.sdc \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -273,7 +277,7 @@ signoff-bank:
 	  { tail -40 $(LOGS)/signoff_bank.log; exit 1; }
 
 signoff-top: signoff-bank
-	$(MAKE) --no-print-directory top-final $(FULL) > $(LOGS)/top_flow.log 2>&1
+	$(MAKE) --no-print-directory top-eco $(FULL) > $(LOGS)/top_flow.log 2>&1
 	signoff run signoff/ipw_top.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_top.log 2>&1 || \
 	  { tail -40 $(LOGS)/signoff_top.log; exit 1; }
 
@@ -290,8 +294,8 @@ handoff: top-abstract
 	mkdir -p $(HANDOFF)/ipw_bank $(HANDOFF)/ipw_top
 	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/ipw_bank.lef $(BANK_ECO_RESULTS)/ipw_bank_*.lib \
 	  $(BANK_ECO_RESULTS)/6_final.v $(BANK_ECO_RESULTS)/6_final.spef sdc/ipw_bank.sdc $(HANDOFF)/ipw_bank/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/ipw_top.lef $(TOP_RESULTS)/ipw_top_*.lib \
-	  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef sdc/ipw_top.sdc sdc/ipw_top_shift.sdc $(HANDOFF)/ipw_top/
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/ipw_top.lef $(TOP_FINAL_RESULTS)/ipw_top_*.lib \
+	  $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef sdc/ipw_top.sdc sdc/ipw_top_shift.sdc $(HANDOFF)/ipw_top/
 
 # Continuous integration
 # The bench, the lock and mutants run beside the bank

@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BANK_RESULTS ?= build/flow/ipw_bank/results/asap7/ipw_bank/base
 TOP_RESULTS ?= build/flow/ipw_top/results/asap7/ipw_top/base
 BANK_FINAL_RESULTS ?= build/flow/ipw_bank/results/asap7/ipw_bank/eco
+TOP_FINAL_RESULTS ?= build/flow/ipw_top/results/asap7/ipw_top/eco
 SIGNOFF_OUT ?= build/signoff
 
 # Flat timing
@@ -34,7 +35,7 @@ flat_libs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_H
 flat_view = $(if $(and $(wildcard $(1)/layout/final.v),$(wildcard $(1)/parasitics/$(3).spef)),\
 	$(1)/layout/final.v $(1)/parasitics/$(3).spef,$(2)/6_final.v $(2)/6_final.spef)
 flat_bank = $(call flat_view,$(SIGNOFF_OUT)/ipw_bank,$(BANK_FINAL_RESULTS),$(1))
-flat_top = $(call flat_view,$(SIGNOFF_OUT)/ipw_top,$(TOP_RESULTS),$(1))
+flat_top = $(call flat_view,$(SIGNOFF_OUT)/ipw_top,$(TOP_FINAL_RESULTS),$(1))
 
 flat_spefs = $(if $(FLAT_NO_TOP_SPEF),,ipw_top $(word 2,$(call flat_top,$(1)))) \
 	$(foreach bank,$(FLAT_BANKS),u_bank_$(bank) $(word 2,$(call flat_bank,$(1))))
@@ -88,7 +89,8 @@ TARGETS_ARGS ?=
 .PHONY: targets targets-bad
 
 targets:
-	BANK_RESULTS=$(BANK_RESULTS) BANK_FINAL_RESULTS=$(BANK_FINAL_RESULTS) TOP_RESULTS=$(TOP_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	BANK_RESULTS=$(BANK_RESULTS) BANK_FINAL_RESULTS=$(BANK_FINAL_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
+	  TOP_FINAL_RESULTS=$(TOP_FINAL_RESULTS) FLOW_HOME=$(FLOW_HOME) \
 	  python3 scripts/check_targets.py --out $(TARGETS_WORK) $(TARGETS_ARGS)
 
 # A configuration that wants the egress pins on the west edge must fail the

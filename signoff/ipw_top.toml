@@ -7,10 +7,11 @@ patience = 4
 [vars]
 bank_views = "build/flow/ipw_bank/results/asap7/ipw_bank/eco"
 
+# The top as signed off: the routed top after its ECO (make top-eco)
 [files]
 synth = "build/flow/ipw_top/results/asap7/ipw_top/base/1_synth.v"
-odb = "build/flow/ipw_top/results/asap7/ipw_top/base/6_final.odb"
-gds = "build/flow/ipw_top/results/asap7/ipw_top/base/6_final.gds"
+odb = "build/flow/ipw_top/results/asap7/ipw_top/eco/6_final.odb"
+gds = "build/flow/ipw_top/results/asap7/ipw_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
