@@ -73,20 +73,28 @@ BANK_ECO_SETUP_MARGIN = 5
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ipw_bank/eco
 BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 
+# An ECO stage: $(1) the flow, $(2) the source results, $(3) the ECO's
+# results, $(4) keep-outs, $(5) setup margin, $(6) hold margin (none: no
+# hold repair). It runs again when the script, the source database or a
+# setting changes.
+define eco_stage
+	@stamp="$$(cat flow/common/eco_timing.tcl $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6))"; \
+	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "$@: up to date"; \
+	else \
+	  rm -rf $(3) && mkdir -p $(3) && \
+	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
+	    IPW_ECO_KEEPOUT='$(4)' && \
+	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
+	  $(1) do-6_report do-gds && \
+	  echo "$$stamp" > $(3)/eco.stamp; \
+	fi
+endef
+
 .PHONY: bank-eco
 bank-eco: bank-final
-	@stamp="$$(cat flow/common/eco_timing.tcl $(BANK_RESULTS)/6_final.odb | sha256sum | cut -c1-64) $(BANK_ECO_KEEPOUT) $(BANK_ECO_SETUP_MARGIN)"; \
-	if [ -f $(BANK_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(BANK_ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "bank-eco: up to date"; \
-	else \
-	  rm -rf $(BANK_ECO_RESULTS) && mkdir -p $(BANK_ECO_RESULTS) && \
-	  $(BANK_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	    IPW_ECO_SOURCE=$(CURDIR)/$(BANK_RESULTS) IPW_ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
-	    IPW_ECO_KEEPOUT='$(BANK_ECO_KEEPOUT)' && \
-	  cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_final.sdc && \
-	  $(BANK_ECO_FLOW) do-6_report do-gds && \
-	  echo "$$stamp" > $(BANK_ECO_RESULTS)/eco.stamp; \
-	fi
+	$(call eco_stage,$(BANK_ECO_FLOW),$(BANK_RESULTS),$(BANK_ECO_RESULTS),$(BANK_ECO_KEEPOUT),$(BANK_ECO_SETUP_MARGIN),)
 
 # Abstract for the top: LEF and one Liberty view a corner, each corner in a
 # session of its own, since a session with both corners loaded gives the fast
@@ -155,7 +163,7 @@ scan-sim-bank-bad: bank-place
 	fi
 
 scan-sim-top:
-	SCAN_SIM_DB=$(TOP_RESULTS)/6_final.odb SCAN_SIM_DIR=$(SCAN_SIM_WORK)/ipw_top \
+	SCAN_SIM_DB=$(TOP_FINAL_RESULTS)/6_final.odb SCAN_SIM_DIR=$(SCAN_SIM_WORK)/ipw_top \
 	  openroad -exit -no_splash -no_init scripts/scan_shift_sim.tcl
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift_sim.py \
 	  $(SCAN_SIM_WORK)/ipw_top $(TOP_WORK)/reports/asap7/ipw_top/base/scan_chains.rpt
@@ -220,16 +228,31 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# ECO on the routed top, as a variant of its own: sizing on the last setup
+# misses and delay cells on the last hold misses, against the flow's
+# extracted parasitics at both corners, then the stock final report and GDS.
+TOP_ECO_SETUP_MARGIN = 5
+TOP_ECO_HOLD_MARGIN = 10
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/eco
+
+# The top as signed off and handed off: the routed top after its ECO
+TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+
+.PHONY: top-eco
+top-eco: top-final
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
+
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v
 
 top-clean:
 	rm -rf $(TOP_WORK)
 
-# Top views for chip integration, from the routed top, one corner a session
-top-abstract: top-final
+# Top views for chip integration, from the routed top after its ECO, one
+# corner a session
+top-abstract: top-eco
 	for corner in slow typ fast; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipw_bank_typ.lib' \
 	    IPW_ABSTRACT_SOURCE=6_final IPW_SDC=$(CURDIR)/sdc/ipw_top.sdc \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -254,7 +277,7 @@ signoff-bank:
 	  { tail -40 $(LOGS)/signoff_bank.log; exit 1; }
 
 signoff-top: signoff-bank
-	$(MAKE) --no-print-directory top-final $(FULL) > $(LOGS)/top_flow.log 2>&1
+	$(MAKE) --no-print-directory top-eco $(FULL) > $(LOGS)/top_flow.log 2>&1
 	signoff run signoff/ipw_top.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_top.log 2>&1 || \
 	  { tail -40 $(LOGS)/signoff_top.log; exit 1; }
 
@@ -271,8 +294,8 @@ handoff: top-abstract
 	mkdir -p $(HANDOFF)/ipw_bank $(HANDOFF)/ipw_top
 	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/ipw_bank.lef $(BANK_ECO_RESULTS)/ipw_bank_*.lib \
 	  $(BANK_ECO_RESULTS)/6_final.v $(BANK_ECO_RESULTS)/6_final.spef sdc/ipw_bank.sdc $(HANDOFF)/ipw_bank/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/ipw_top.lef $(TOP_RESULTS)/ipw_top_*.lib \
-	  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef sdc/ipw_top.sdc sdc/ipw_top_shift.sdc $(HANDOFF)/ipw_top/
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/ipw_top.lef $(TOP_FINAL_RESULTS)/ipw_top_*.lib \
+	  $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef sdc/ipw_top.sdc sdc/ipw_top_shift.sdc $(HANDOFF)/ipw_top/
 
 # Continuous integration
 # The bench, the lock and mutants run beside the bank
