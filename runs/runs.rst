@@ -50,6 +50,14 @@ top-route-08              3891b9e   ipw_top  placed    -31.0    -2,304   n/a    
 top-route-08              3891b9e   ipw_top  tree      -94.8    -7,755   -59.8    n/a       n/a   148,586    n/a
 top-route-08, routed      bcc53bd   ipw_top  global    -36.1    -2,153   +0.6     0         n/a   148,586    n/a
 bank-eco-02, sign-off 3   4b99708   ipw_bank signed    +6.1     0        +5.2     0         0     11,856     see text
+bank rebuilt              27df1dc   ipw_bank routed    -1.35    -1.35    +5.6     0         0     11,856     see text
+top-route-08 rebuilt      27df1dc   ipw_top  placed    -31.0    -2,304   n/a      not run   n/a   148,586    45,027
+top-route-08 rebuilt      27df1dc   ipw_top  tree      -94.8    -7,755   -59.8    n/a       n/a   148,586    n/a
+top-route-08 rebuilt      27df1dc   ipw_top  global    -36.1    -2,153   +0.6     0         n/a   148,586    50,034
+bank-eco-02, sign-off 4   0bc50bb   ipw_bank signed    +6.1     0        +5.2     0         0     11,856     see text
+top-route-09              0bc50bb   ipw_top  placed    -35.0    -2,782   n/a      not run   n/a   148,586    45,148
+top-route-09              0bc50bb   ipw_top  tree      -66.4    see text +1.2     n/a       n/a   148,586    n/a
+top-route-09, routed      0bc50bb   ipw_top  global    -47.4    -2,292   +10.0    0         n/a   148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
