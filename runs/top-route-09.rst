@@ -1,5 +1,5 @@
 Top route 09: the scheduler ungated, the descriptor queue's entries by name, and a rebuild on a new machine
-==========================================================================================================
+===========================================================================================================
 
 This session started on a new machine with an empty cache, so both levels
 were built again from the committed files before anything else. Figures
