@@ -312,6 +312,11 @@ Changes after the freeze, each with its reason:
   with the same function cycle for cycle, so that the count's compare leaves
   the loop from the decision into the offer pops, the worst placed path of
   top-route-06 (-116.6 ps).
+* The descriptor queue's 32 entries are a packed array, with the same
+  function cycle for cycle. As an unpacked array synthesis took them for a
+  memory and rebuilt it with words paired, and sign-off's comparison of
+  the final netlist with the RTL (``rtl``) found 366 registers without a
+  counterpart by name (top-signoff-03).
 
 Top pipeline
 ------------
