@@ -63,12 +63,13 @@ bank-final: bank-route
 	$(BANK_FLOW) finish
 
 # ECO on the routed bank, as a variant of its own: sizing on the last setup
-# misses, then the stock final report and GDS from its 6_1_fill. The keep-out
-# clears the top rows between the head and link macros, where sign-off read
-# 7.7 mV of drop on a clock buffer against 3.5 mV allowed. It moved the buffer
-# out but left 7.2 mV, because the drop comes from the via stack that feeds
-# the rail, not from where the buffer stands (runs/bank-route-01.rst).
-BANK_ECO_KEEPOUT = {86.0 107.7 101.2 108.8}
+# misses, then the stock final report and GDS from its 6_1_fill. Its keep-out
+# (the top rows between the head and link macros, where a clock leaf buffer
+# had dropped 7.7 mV against 3.5 mV) is gone since the tree splits the
+# SRAMs' clock leaf (flow/common/cts_post.tcl): with it, the ECO moved the
+# east buffer of the split out of the box, and detailed routing then stood
+# at 160 spacing violations on M1 and M2 for three passes.
+BANK_ECO_KEEPOUT =
 BANK_ECO_SETUP_MARGIN = 5
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ipw_bank/eco
 BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
