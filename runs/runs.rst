@@ -58,6 +58,8 @@ bank-eco-02, sign-off 4   0bc50bb   ipw_bank signed    +6.1     0        +5.2   
 top-route-09              0bc50bb   ipw_top  placed    -35.0    -2,782   n/a      not run   n/a   148,586    45,148
 top-route-09              0bc50bb   ipw_top  tree      -66.4    see text +1.2     n/a       n/a   148,586    n/a
 top-route-09, routed      0bc50bb   ipw_top  global    -47.4    -2,292   +10.0    0         n/a   148,586    n/a
+bank-route-02             bdb1b67   ipw_bank routed    +14.75   0        +5.3     0         0     11,856     n/a
+top-route-09, stopped     0bc50bb   ipw_top  detailed  n/a      n/a      n/a      0         2,448 148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -148,6 +150,16 @@ placed by global placement away from its pins, missed by 363 ps on its
 input and 292 ps on its output side. Top-route-08 puts the stage in a
 region under its pins; its global routing ran with the hook of
 ``bcc53bd``, which releases the divider's clock nets (runs/top-route-05.rst).
+
+Bank rebuilt, top-route-08 rebuilt and top-route-09 are this session's
+runs on a new machine with an empty cache (runs/top-route-09.rst): the bank
+and top-route-08 repeated their earlier figures to the last digit printed.
+Bank-eco-02's sign-off was run a fourth time, on the RTL of ``0bc50bb``,
+with the same figures. Top-route-09's detailed routing was stopped at its
+third pass (2,448 violations after the second), once the bank's tree had
+changed. Bank-route-02 is the bank with its SRAMs' clock leaf split
+(runs/bank-route-02.rst); its routed row is the flow's after the final
+report, and sign-off's static drop on it passes at 0.44%.
 
 Bank-eco-02's sign-off was run a third time, on the RTL of ``e5ba59a``
 (checkout ``4b99708``), since the bank's configuration takes the top's RTL

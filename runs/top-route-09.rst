@@ -106,3 +106,15 @@ and the input side -66.4 ps, so the stage misses by about 40 ps whichever
 way its clock moves. What is left is the stage's logic (fewer levels from
 ``qm_desc_ready`` to the enables, or fewer registers behind it) and the
 tree's insertion delay, which the derate scales.
+
+Detailed routing
+----------------
+
+Detailed routing ran at eight threads beside the bank's runs and the
+function checks: the first pass took 55 minutes (18,994 violations), the
+next two left 3,331 and 2,448. It was stopped at the start of the third
+repair pass, once the bank's tree had been changed (runs/bank-route-02.rst):
+the bank's timing views change with it, so the top runs again from its
+own tree on the new views, and this layout would not be the one signed
+off. Top-route-08, run again beside it, was stopped earlier in the same
+step.

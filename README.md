@@ -18,20 +18,23 @@ top (flops blue, logic orange, buffers green).
 ## Status
 
 Figures come from the runs named in each row, and `runs/runs.rst` gives each
-run's commit. The bank figures are from the routed bank after its ECO,
-rebuilt from `82eac27` (bank-eco-02; its sign-off was run again on the RTL
-of `437bf90` with the same timing figures). The top's come from the whole
-sign-off runs of the routed top-route-04 (flow of `44ebc05`, RTL of
-`437bf90`; runs/top-signoff-02.rst) and top-route-05 (flow of `7d7ed4c`, RTL
-of `74a7ebe`; runs/top-signoff-03.rst), and from top-route-08 through global
-routing (`3891b9e` and `bcc53bd`, this commit's RTL, floorplan and flow;
-runs/top-route-05.rst).
+run's commit. The bank's signed figures are from the routed bank after its
+ECO, built from `82eac27` and again, with the same figures, from `27df1dc`
+on this machine (bank-eco-02; its sign-off last run on the RTL of
+`0bc50bb`). Since `530ed71` the bank's tree splits the SRAMs' clock leaf:
+that bank (bank-route-02, runs/bank-route-02.rst) passes sign-off's static
+drop, measured alone on its routed database, and has had no whole sign-off
+run yet. The top's sign-off figures come from the whole runs on the routed
+top-route-04 and top-route-05 (runs/top-signoff-02.rst and 03); its flow
+figures from top-route-09 (the RTL and top flow of this commit, with
+bank-eco-02's views) through global routing (runs/top-route-09.rst). The
+top has not been run on bank-route-02's views.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank setup and hold, every mode and corner, extracted | 0 or better | setup +6.1 ps, hold +5.2 ps (sign-off) | bank-eco-02 |
-| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -31.0 ps (TNS -2.3 ns), with placement's own repair | top-route-08 |
-| top setup and hold after global routing (flow) | 0 or better | setup -36.1 ps on 109 endpoints (-2.2 ns), hold +0.6 ps, both corners loaded | top-route-08 |
+| top setup at SS, placed with scan flops | WNS no worse than -47 ps | -35.0 ps (TNS -2.8 ns), with placement's own repair; -31.0 ps at top-route-08, repeated on this machine | top-route-09 |
+| top setup and hold after global routing (flow) | 0 or better | setup -47.4 ps on 84 endpoints (-2.3 ns), 80 of them the descriptor output stage; hold +10.0 ps, both corners loaded | top-route-09 |
 | top setup and hold, every mode and corner, extracted | 0 or better | setup -51.1 ps on 130 endpoints, output setup -45.2 ps, hold -18.9 ps at FF (sign-off) | top-signoff-03 |
 | sustained ingress hold time | at least 99% | 99.18% (sign-off's bench, on every RTL change since `437bf90`) | top-signoff-02 and the function checks |
 | egress read latency without contention | at most 6 cycles | 6 | bench `latency` |
@@ -41,9 +44,9 @@ runs/top-route-05.rst).
 | cells as placed | about 173,000 | 143,004 at the freeze (8 x 13,003 + 38,980); planned size corrected | bank-place-03, top-place-02 |
 | SLVT share per level | at most 32% | bank 18.9%, top 22.9% routed | `make targets` on top-signoff-02 |
 | mutants | 26 of 30, 14 of 20 | pass on the RTL of `e5ba59a`, with the two known survivors (runs/mutants-01.rst) | CI on `849d280` |
-| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 1.03% (sign-off); top 2.66% at top-signoff-01, not measured since (ipw_top:grid) | bank-eco-02, top-signoff-01 |
+| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 0.44% with the split SRAM clock leaf (sign-off's ir check alone; 1.03% at bank-eco-02); top 2.66% at top-signoff-01, not measured since (ipw_top:grid) | bank-route-02, top-signoff-01 |
 | bank routing, DRC, LVS, antennas | clean | clean (sign-off) | bank-eco-02 |
-| spine global route | no overflow | none: converged in three extra iterations | top-route-08 |
+| spine global route | no overflow | none: converged in three extra iterations | top-route-09 |
 | top routing, DRC, LVS | clean | no violation after detailed routing, DRC clean (314 windows), LVS traced clean (sign-off) | top-signoff-02, top-signoff-03 |
 | top sign-off run, both modes | pass | FAIL: 23 checks passed; grid, levels and record failed (mended since), rtl, ir, slack, clocks and electrical open | top-signoff-03 |
 
@@ -62,7 +65,14 @@ The design is **not signed off**. What is closed:
   the top at -31.0 ps on top-route-08, after three RTL changes that take the
   scheduler's loops off the offer queues, the ingress data and the count's
   compare, placement's own setup repair, and a region for the descriptor
-  output stage under its pins (runs/top-route-05.rst);
+  output stage under its pins (runs/top-route-05.rst); repeated to the
+  last digit on this machine, and -35.0 ps on top-route-09 with the
+  scheduler ungated and the descriptor queue's entries packed
+  (runs/top-route-09.rst);
+* the bank's static drop: its tree splits the SRAMs' clock leaf, which
+  had driven 85 um of wire from one buffer at the end of a row segment;
+  the routed bank-route-02 reads 0.44% (3.06 mV) against 0.5% in
+  sign-off's ir check, run alone (runs/bank-route-02.rst);
 * the first whole passes of the top (issue 3) and two more: top-route-03,
   04 and 05 each through detailed routing without violation, fill, GDS and
   a whole sign-off run in both modes (runs/top-signoff-01.rst to 03), with
@@ -79,29 +89,35 @@ What is open, each with its figure in `signoff/pending`:
 * the top's sign-off timing at top-signoff-03 (top-route-05): setup
   -51.1 ps on 130 endpoints, the worst into a clock gate's enable in the
   scheduler; output setup -45.2 ps on the descriptor output stage, which
-  that run's placement put away from its pins (top-route-08 holds it in a
-  region and stands at -36.1 ps on 109 endpoints after global routing);
-  hold -18.9 ps at FF on 20 scan inputs;
+  that run's placement put away from its pins; hold -18.9 ps at FF on 20
+  scan inputs. After global routing, top-route-09 (scheduler ungated)
+  misses by 47.4 ps on 84 endpoints, 80 of them the descriptor output
+  stage's registers behind `qm_desc_ready`: with 612 ps of input and
+  output budget the stage misses by about 40 ps between its two sides
+  whichever way its clock moves, so the next fix is in its logic or the
+  tree's insertion delay (runs/top-route-09.rst). `make top-eco`, a sizing
+  and hold ECO on the routed top, is written and has not run;
 * the top's electrical and grid failures (a tie cell that drove 64 gates,
   the divider clock's cells on no supply net), mended in the flow
   (`12a76e0`, `3e1ae2a`) and not yet routed; with them the top's static
   drop, which sign-off could not measure since top-signoff-01;
 * a clock slew of 124 ps against 60 ps at TT behind a clock gate of the
-  scheduler; leaving the scheduler ungated would answer this and the worst
-  setup path together;
-* the `rtl` check, which finds 366 registers that differ from the RTL or
-  cannot be matched to it: synthesis rebuilt the descriptor queue's entry
-  memory with its words paired and gave some registers other names
-  (equivalence and the gate-level bench pass);
+  scheduler at top-signoff-03; the scheduler has no clock gates since
+  `0bc50bb`, not yet signed off;
+* the `rtl` check, which found 366 registers without an RTL counterpart at
+  top-signoff-03, the descriptor queue's entries rebuilt as a memory with
+  words paired; with the entries packed (`0bc50bb`) the check passes on
+  top-route-09's placed netlist, and has not run on a routed top;
 * flat timing: the write broadcast misses the far banks' input registers by
   69 ps at SS (top-signoff-02; 170 ps at top-signoff-01); the skew across
-  levels, which `make targets` reads as 208 ps because it counts the
-  divider's flop;
-* the bank's static drop: 7.2 mV at one clock leaf buffer against 3.5 mV;
-  the M5 strap trial left it unchanged, so splitting the buffer's load is
-  the next fix, and it needs the bank routed again (runs/bank-route-01.rst);
-* top-route-08 (in the cache after global routing) through detailed
-  routing, sign-off and `make handoff`;
+  levels, read as 208 ps at top-signoff-02 with the divider's flop counted,
+  which `make targets` leaves out since `eb05098`;
+* the bank's whole sign-off run with the split clock leaf (bank-route-02),
+  whose timing views then differ from those the top was built on, so the
+  top runs again from its tree; the top through detailed routing, its ECO,
+  sign-off and `make handoff` (top-route-09 was stopped in detailed
+  routing, 2,448 violations after the second pass, once the bank's tree
+  had changed);
 * the late change (ECO), which follows closure.
 
 ![routed top](runs/ipw_top_route.png)
@@ -126,9 +142,10 @@ Weaknesses known and left as they are:
   shift simulation pass when the check fails for any reason, not only for
   the planted fault (the four-state and coverage bad cases do check the
   reason);
-* the flow repairs the worst 5% of the failing endpoints after the tree and
-  after global routing (`TNS_END_PERCENT`), so most misses reach sign-off
-  as they are;
+* the flow repairs every failing endpoint after the tree and after global
+  routing (`TNS_END_PERCENT` 100 since `0bc50bb`), which took 1,297 s at
+  top-route-09's global routing against 1,155 s for the worst 5% at
+  top-route-08, and would take much longer if the misses grew again;
 * with both corners loaded, the fast corner still takes the slow corner's
   latency up to the divider, which is clocked 360 ps after the port's edge at SS behind eight delay buffers:
   hold repair between `clk` and `clk_axi` then works on misses larger than
@@ -162,10 +179,16 @@ Weaknesses known and left as they are:
 * the top's placed figure moved by up to 330 ps between netlists that
   differ a little (-41.5, -116.6, -362.9 and -31.0 ps on top-route-05 to
   08), so one placement meeting the bar says little about the next;
-* `make targets` counts the divider's flop among the top's registers for the
-  skew across levels, although it is clocked ahead of the tree on purpose,
-  and it estimates the top's drop with its own analysis when sign-off has
-  not measured it;
+* `make targets` estimates the top's drop with its own analysis when
+  sign-off has not measured it, and its leaving out of the registers that
+  are clocked apart has not yet run on a routed top;
+* the top's placed figure repeats exactly at eight threads on a new
+  machine (top-route-08), but top-route-09's detailed routing took 55
+  minutes for its first pass beside other runs, against 87 minutes for the
+  whole of top-route-05's;
+* the bank's ECO with its old keep-out did not converge on bank-route-02
+  (160 spacing violations for three passes) and was stopped; the keep-out
+  is gone, and the ECO has not yet been shown to finish on that bank;
 * the scheduler's copy of an offer queue's valid bits (`ipw_offer_ready`)
   repeats the queue's own valid-bit logic line for line; the queue could
   take its bits from an instance of the copy, driven by its delayed pop;
@@ -176,8 +199,9 @@ Weaknesses known and left as they are:
 ## Test
 
 The test command is `bash .ci/run`, which calls `make ci` (about 13 minutes
-on the 15-core machine alone, 17 minutes beside two flow runs; last run on
-commit `3e1ae2a` in a clean clone with an empty HOME, where it passed). It
+on the 15-core machine alone, 17 minutes beside two flow runs; passed on
+commit `2d1cb73` in a clean clone with an empty HOME, 19 minutes beside
+a top run). It
 runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
