@@ -121,8 +121,14 @@ foreach net $nets {
 }
 puts "eco_timing: [llength $nets] nets rerouted"
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+# With nothing changed the routed wires stand as they are. On bank-route-02
+# detailed routing, asked to check them all again, stood at 160 spacing
+# violations on M1 and M2 for three passes with no cell changed, where the
+# routed bank's own detailed routing had ended at none.
+if {[llength $nets] > 0} {
+  detailed_route -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
