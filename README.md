@@ -186,9 +186,12 @@ Weaknesses known and left as they are:
   machine (top-route-08), but top-route-09's detailed routing took 55
   minutes for its first pass beside other runs, against 87 minutes for the
   whole of top-route-05's;
-* the bank's ECO with its old keep-out did not converge on bank-route-02
-  (160 spacing violations for three passes) and was stopped; the keep-out
-  is gone, and the ECO has not yet been shown to finish on that bank;
+* the bank's ECO on bank-route-02, with its old keep-out and again
+  without it and with nothing to change, stood at 160 spacing violations
+  on M1 and M2 in its detailed routing, where the routed bank's own had
+  ended at none; the cause was not found. Since `6c0bf69` the ECO skips
+  detailed routing when no net changed, which passes such a bank through
+  as routed;
 * the scheduler's copy of an offer queue's valid bits (`ipw_offer_ready`)
   repeats the queue's own valid-bit logic line for line; the queue could
   take its bits from an instance of the copy, driven by its delayed pop;
@@ -200,8 +203,9 @@ Weaknesses known and left as they are:
 
 The test command is `bash .ci/run`, which calls `make ci` (about 13 minutes
 on the 15-core machine alone, 17 minutes beside two flow runs; passed on
-commit `2d1cb73` in a clean clone with an empty HOME, 19 minutes beside
-a top run). It
+commit `fbcccc6` in a clean clone with an empty HOME, 15 minutes beside
+a bank run; the commits after it change records and the ECO script, which
+CI does not run). It
 runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
