@@ -63,9 +63,39 @@ rows between the head and link macros, which was meant for the old leaf.
 It moved the split's east buffer out of the box, rerouted two nets, and
 detailed routing then stood at 160 spacing violations (63 on M1, 97 on M2)
 for three passes of about nine minutes each; it was stopped. The keep-out
-is gone from ``fbcccc6``, and the ECO was started again without it; its
-end is not part of this record.
+is gone from ``fbcccc6``, and the ECO was started again without it. With
+no cell to change (setup +14.75 ps against the 5 ps margin) and no box, it
+changed nothing, and its detailed routing still stood at 128 and then 160
+spacing violations on M1 and M2. Since ``6c0bf69`` the ECO skips detailed
+routing when no net changed; it then passed the routed bank through with
+its fill, final report, GDS and the three timing views, in about four
+minutes.
 
-Not yet done: the bank's whole sign-off run on this layout, and the top on
-its views. The bank's timing views change with the tree, so the top runs
-again from its own tree.
+Sign-off
+--------
+
+``signoff run signoff/ipw_bank.toml -j 10 --record`` on the ECO's
+database (checkout ``9c38463`` with the ECO script of ``6c0bf69`` and
+the pending list without the bank's drop; 17 minutes):
+
+**SIGNOFF PASS ipw_bank**: 27 checks passed, none open; frozen, antenna,
+rebuilt, levels, goals, faults and record not applicable. DRC, LVS
+(traced), routing, equivalence, the RTL comparison, the gate-level bench,
+crossings, clocks, electrical, slack and the static drop all pass.
+
+=========================== ===================
+figure                      bank-route-02
+=========================== ===================
+setup slack                 +10.8 ps
+hold slack                  +5.3 ps
+static drop                 0.44% (3.06 mV) VSS
+power                       41.43 mW
+cell area                   1,760.5 um2
+wire                        140,502 um
+=========================== ===================
+
+A first whole run, with the bank's drop still on the pending list, failed
+its ir check on that row, since sign-off asks for a pending row to go once
+nothing fails under it; it was stopped before its DRC, RTL comparison and
+mutants had ended, every other check having passed. The top has not yet been run on these views; since they change
+with the tree, the top runs again from its own tree.

@@ -59,6 +59,7 @@ top-route-09              0bc50bb   ipw_top  placed    -35.0    -2,782   n/a    
 top-route-09              0bc50bb   ipw_top  tree      -66.4    see text +1.2     n/a       n/a   148,586    n/a
 top-route-09, routed      0bc50bb   ipw_top  global    -47.4    -2,292   +10.0    0         n/a   148,586    n/a
 bank-route-02             bdb1b67   ipw_bank routed    +14.75   0        +5.3     0         0     11,856     n/a
+bank-route-02, sign-off   6c0bf69   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
 top-route-09, stopped     0bc50bb   ipw_top  detailed  n/a      n/a      n/a      0         2,448 148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
@@ -159,7 +160,8 @@ with the same figures. Top-route-09's detailed routing was stopped at its
 third pass (2,448 violations after the second), once the bank's tree had
 changed. Bank-route-02 is the bank with its SRAMs' clock leaf split
 (runs/bank-route-02.rst); its routed row is the flow's after the final
-report, and sign-off's static drop on it passes at 0.44%.
+report. Its sign-off row is the whole run on the ECO's database, SIGNOFF
+PASS with 27 checks passed and the static drop at 0.44%.
 
 Bank-eco-02's sign-off was run a third time, on the RTL of ``e5ba59a``
 (checkout ``4b99708``), since the bank's configuration takes the top's RTL

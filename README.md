@@ -10,7 +10,7 @@ released. The top level is `ipw_top`.
 
 ![routed bank](runs/ipw_bank_route.png)
 
-The routed bank partition (110 x 108 um core) after its ECO: the two body
+The routed bank partition (110 x 108 um core) of bank-route-02, signed off: the two body
 macros face one channel and the head and link macros another along the north
 edge, and all 832 signal pins are on the south edge, towards the spine of the
 top (flops blue, logic orange, buffers green).
@@ -18,13 +18,10 @@ top (flops blue, logic orange, buffers green).
 ## Status
 
 Figures come from the runs named in each row, and `runs/runs.rst` gives each
-run's commit. The bank's signed figures are from the routed bank after its
-ECO, built from `82eac27` and again, with the same figures, from `27df1dc`
-on this machine (bank-eco-02; its sign-off last run on the RTL of
-`0bc50bb`). Since `530ed71` the bank's tree splits the SRAMs' clock leaf:
-that bank (bank-route-02, runs/bank-route-02.rst) passes sign-off's static
-drop, measured alone on its routed database, and has had no whole sign-off
-run yet. The top's sign-off figures come from the whole runs on the routed
+run's commit. The bank's figures are from bank-route-02
+(runs/bank-route-02.rst): this commit's bank flow, with its tree's SRAM
+clock leaf split, routed and passed through its ECO, and **signed off**
+(SIGNOFF PASS, 27 checks). The top's sign-off figures come from the whole runs on the routed
 top-route-04 and top-route-05 (runs/top-signoff-02.rst and 03); its flow
 figures from top-route-09 (the RTL and top flow of this commit, with
 bank-eco-02's views) through global routing (runs/top-route-09.rst). The
@@ -32,7 +29,8 @@ top has not been run on bank-route-02's views.
 
 | target | required | measured | run |
 |---|---|---|---|
-| bank setup and hold, every mode and corner, extracted | 0 or better | setup +6.1 ps, hold +5.2 ps (sign-off) | bank-eco-02 |
+| bank sign-off run | pass | SIGNOFF PASS, 27 checks passed | bank-route-02 |
+| bank setup and hold, every mode and corner, extracted | 0 or better | setup +10.8 ps, hold +5.3 ps (sign-off) | bank-route-02 |
 | top setup at SS, placed with scan flops | WNS no worse than -47 ps | -35.0 ps (TNS -2.8 ns), with placement's own repair; -31.0 ps at top-route-08, repeated on this machine | top-route-09 |
 | top setup and hold after global routing (flow) | 0 or better | setup -47.4 ps on 84 endpoints (-2.3 ns), 80 of them the descriptor output stage; hold +10.0 ps, both corners loaded | top-route-09 |
 | top setup and hold, every mode and corner, extracted | 0 or better | setup -51.1 ps on 130 endpoints, output setup -45.2 ps, hold -18.9 ps at FF (sign-off) | top-signoff-03 |
@@ -44,13 +42,13 @@ top has not been run on bank-route-02's views.
 | cells as placed | about 173,000 | 143,004 at the freeze (8 x 13,003 + 38,980); planned size corrected | bank-place-03, top-place-02 |
 | SLVT share per level | at most 32% | bank 18.9%, top 22.9% routed | `make targets` on top-signoff-02 |
 | mutants | 26 of 30, 14 of 20 | pass on the RTL of `e5ba59a`, with the two known survivors (runs/mutants-01.rst) | CI on `849d280` |
-| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 0.44% with the split SRAM clock leaf (sign-off's ir check alone; 1.03% at bank-eco-02); top 2.66% at top-signoff-01, not measured since (ipw_top:grid) | bank-route-02, top-signoff-01 |
-| bank routing, DRC, LVS, antennas | clean | clean (sign-off) | bank-eco-02 |
+| static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 0.44% with the split SRAM clock leaf (sign-off; 1.03% at bank-eco-02); top 2.66% at top-signoff-01, not measured since (ipw_top:grid) | bank-route-02, top-signoff-01 |
+| bank routing, DRC, LVS, antennas | clean | clean (sign-off) | bank-route-02 |
 | spine global route | no overflow | none: converged in three extra iterations | top-route-09 |
 | top routing, DRC, LVS | clean | no violation after detailed routing, DRC clean (314 windows), LVS traced clean (sign-off) | top-signoff-02, top-signoff-03 |
 | top sign-off run, both modes | pass | FAIL: 23 checks passed; grid, levels and record failed (mended since), rtl, ir, slack, clocks and electrical open | top-signoff-03 |
 
-The design is **not signed off**. What is closed:
+The bank is signed off; the top, and so the design, is **not**. What is closed:
 
 * specification, interface, review table and integration notes (`doc/`),
   with the RTL frozen as of `0c806c5` and the changes after the freeze each
@@ -58,9 +56,9 @@ The design is **not signed off**. What is closed:
 * full RTL of both levels, the reference model and the self-checking bench
   (twelve runs, all passing, also as gate-level netlists), mutants, line and
   branch coverage, and a four-state reset simulation;
-* the bank to GDS: clock tree, routing, a scripted ECO on the routed
-  database, per-corner views, and a sign-off run that passes every check but
-  the static drop;
+* the bank to GDS and signed off: clock tree, routing, a scripted ECO stage
+  on the routed database, per-corner views, and SIGNOFF PASS on
+  bank-route-02 (27 checks, DRC and LVS included);
 * placed timing at both levels within 5% of the period at SS (issue 2):
   the top at -31.0 ps on top-route-08, after three RTL changes that take the
   scheduler's loops off the offer queues, the ingress data and the count's
@@ -71,8 +69,7 @@ The design is **not signed off**. What is closed:
   (runs/top-route-09.rst);
 * the bank's static drop: its tree splits the SRAMs' clock leaf, which
   had driven 85 um of wire from one buffer at the end of a row segment;
-  the routed bank-route-02 reads 0.44% (3.06 mV) against 0.5% in
-  sign-off's ir check, run alone (runs/bank-route-02.rst);
+  bank-route-02 reads 0.44% (3.06 mV) against 0.5% (runs/bank-route-02.rst);
 * the first whole passes of the top (issue 3) and two more: top-route-03,
   04 and 05 each through detailed routing without violation, fill, GDS and
   a whole sign-off run in both modes (runs/top-signoff-01.rst to 03), with
@@ -112,9 +109,9 @@ What is open, each with its figure in `signoff/pending`:
   69 ps at SS (top-signoff-02; 170 ps at top-signoff-01); the skew across
   levels, read as 208 ps at top-signoff-02 with the divider's flop counted,
   which `make targets` leaves out since `eb05098`;
-* the bank's whole sign-off run with the split clock leaf (bank-route-02),
-  whose timing views then differ from those the top was built on, so the
-  top runs again from its tree; the top through detailed routing, its ECO,
+* the top on bank-route-02's views, which differ from those it was built
+  on, so the top runs again from its tree; the top through detailed
+  routing, its ECO,
   sign-off and `make handoff` (top-route-09 was stopped in detailed
   routing, 2,448 violations after the second pass, once the bank's tree
   had changed);
