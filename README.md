@@ -36,12 +36,12 @@ top has not been run on bank-route-02's views.
 | top setup and hold, every mode and corner, extracted | 0 or better | setup -51.1 ps on 130 endpoints, output setup -45.2 ps, hold -18.9 ps at FF (sign-off) | top-signoff-03 |
 | sustained ingress hold time | at least 99% | 99.18% (sign-off's bench, on every RTL change since `437bf90`) | top-signoff-02 and the function checks |
 | egress read latency without contention | at most 6 cycles | 6 | bench `latency` |
-| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches (RTL of `437bf90`); passing on the RTL of `e5ba59a` | top-signoff-02, CI on `849d280` |
+| line and branch coverage of the bench | 90% | 100% of lines, 98.7% of branches (RTL of `437bf90`); passing on the RTL of `0bc50bb` | top-signoff-02, CI on `fbcccc6`, bank-route-02 |
 | partition utilization | 53% | 53.5% placed, 55.6% routed | bank-place-03, bank-route-01 |
 | SRAM macros as placed | 32 | 32 (4 per bank) | top-place-02 |
 | cells as placed | about 173,000 | 143,004 at the freeze (8 x 13,003 + 38,980); planned size corrected | bank-place-03, top-place-02 |
 | SLVT share per level | at most 32% | bank 18.9%, top 22.9% routed | `make targets` on top-signoff-02 |
-| mutants | 26 of 30, 14 of 20 | pass on the RTL of `e5ba59a`, with the two known survivors (runs/mutants-01.rst) | CI on `849d280` |
+| mutants | 26 of 30, 14 of 20 | pass on the RTL of `0bc50bb`, with the known survivors, two at the top and one in the bank (runs/mutants-01.rst) | CI on `fbcccc6`, bank-route-02 |
 | static IR drop | 0.5% bank, 2.0% top, 2.5% together | bank 0.44% with the split SRAM clock leaf (sign-off; 1.03% at bank-eco-02); top 2.66% at top-signoff-01, not measured since (ipw_top:grid) | bank-route-02, top-signoff-01 |
 | bank routing, DRC, LVS, antennas | clean | clean (sign-off) | bank-route-02 |
 | spine global route | no overflow | none: converged in three extra iterations | top-route-09 |
