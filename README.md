@@ -200,9 +200,8 @@ Weaknesses known and left as they are:
 
 The test command is `bash .ci/run`, which calls `make ci` (about 13 minutes
 on the 15-core machine alone, 17 minutes beside two flow runs; passed on
-commit `fbcccc6` in a clean clone with an empty HOME, 15 minutes beside
-a bank run; the commits after it change records and the ECO script, which
-CI does not run). It
+commit `e26aede` in a clean clone with an empty HOME, 16 minutes on an
+idle machine; the commit after it changes the README only). It
 runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
