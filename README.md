@@ -125,9 +125,9 @@ descriptor queue and registers along the spine's west and middle part, and
 the read return's stages beside the bank columns (flops blue, logic orange,
 buffers green).
 
-![top-route-08 after global routing](runs/ipw_top_place.png)
+![top-route-09 after global routing](runs/ipw_top_place.png)
 
-Top-route-08 after global routing: the scheduler, its offer copies and the
+Top-route-09 after global routing: the scheduler, its offer copies and the
 descriptor queue in the middle of the spine, the descriptor output stage in
 its region along the spine's north edge under the queue manager's pins, the
 ingress in the west column, and the AXI4-Lite logic in its fence at the
@@ -201,7 +201,8 @@ Weaknesses known and left as they are:
 The test command is `bash .ci/run`, which calls `make ci` (about 13 minutes
 on the 15-core machine alone, 17 minutes beside two flow runs; passed on
 commit `e26aede` in a clean clone with an empty HOME, 16 minutes on an
-idle machine; the commit after it changes the README only). It
+idle machine; the commits after it change the README and the top's
+layout picture only). It
 runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
