@@ -29,3 +29,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the RTL freeze: 112.21 x 109.89 um, the starting utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+max = 12331

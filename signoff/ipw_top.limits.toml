@@ -80,5 +80,10 @@ figure = "bench_throughput_pct"
 min = 99.0
 
 [[goal]]
-figure = "bench_max_read_latency_cycles"
+figure = "bench_read_latency_cycles"
 max = 6
+
+# Outline at the RTL freeze: 535.68 x 281.34 um, two rows of four partitions
+[[goal]]
+figure = "die_area_um2"
+max = 150709
