@@ -1,10 +1,12 @@
-// North output stage of the descriptor link: the output registers and one
-// spare pair beside them. qm_desc_ready only enables the output registers and
-// sets the spare's valid, so it never reaches the queue. The queue hands over
-// a pair whenever the spare is empty, and the spare catches it when the
-// output registers are still held.
+// North output stage of the descriptor link: a queue of two pair slots whose
+// read slot drives the port through a multiplexer. qm_desc_ready only moves
+// the read select, which has a copy for every few port bits, and clears the
+// valid of the slot that leaves, so it reaches a dozen flops and never the
+// data registers or the queue. A pair is written into the write slot when
+// that slot is empty, and the queue is told only whether both slots are full.
 module ipw_desc_output #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int SELECT_COPIES = 8
 ) (
   input  logic clk,
   input  logic valid_clear_n,
@@ -20,59 +22,80 @@ module ipw_desc_output #(
   output logic empty
 );
 
-  logic [1:0] spare_valid;
-  logic [1:0][WIDTH-1:0] spare_data;
-  logic [1:0] next_valid;
-  logic [1:0][WIDTH-1:0] next_data;
-  logic [1:0] spare_kept;
-  logic [1:0] valid_unless_ready;
-  logic [1:0][WIDTH-1:0] data_unless_ready;
+  localparam int BITS = 2 * WIDTH;
 
-  // The queue only hands over when the spare is empty, so an offered pair
-  // always has a place whatever the ready does in this cycle.
-  assign in_room = !spare_valid[0];
+  logic [1:0][1:0] slot_valid;
+  logic [1:0][1:0][WIDTH-1:0] slot_data;
+  logic write_slot;
+  logic [SELECT_COPIES-1:0] read_select;
+  logic leave;
+  logic [BITS-1:0] even_bits;
+  logic [BITS-1:0] odd_bits;
+  logic [BITS-1:0] port_bits;
 
-  // Everything that does not depend on qm_desc_ready is worked out first,
-  // and the ready then selects in the last gate before each flop. Written
-  // as an enable (ready or no valid pair), Yosys extracts that enable and
-  // puts the ready two gates before the flops; as an AND-OR it cannot, and
-  // the ready's path from the port, which has 329 ps, ends in one gate.
-  assign next_valid = spare_valid[0] ? spare_valid : in_valid;
-  assign next_data = spare_valid[0] ? spare_data : in_data;
-  assign spare_kept = in_valid[0] ? in_valid : spare_valid;
-  assign valid_unless_ready = out_valid[0] ? out_valid : next_valid;
-  assign data_unless_ready = out_valid[0] ? out_data : next_data;
+  // One slot is always free while the stage is not full, so the queue's
+  // handover never waits for the ready.
+  assign in_room = !(slot_valid[0][0] && slot_valid[1][0]);
+  assign empty = !slot_valid[0][0] && !slot_valid[1][0];
 
-  // spare pair: emptied whenever the output registers load, else it keeps
-  // its pair or catches the offered one
+  // port side
+  assign out_valid = read_select[0] ? slot_valid[1] : slot_valid[0];
+  assign leave = out_ready && out_valid[0];
+
+  assign even_bits = slot_data[0];
+  assign odd_bits = slot_data[1];
+
+  for (genvar b = 0; b < BITS; b++) begin : g_port_bit
+    localparam int COPY = b * SELECT_COPIES / BITS;
+
+    assign port_bits[b] = read_select[COPY] ? odd_bits[b] : even_bits[b];
+  end
+
+  assign out_data = port_bits;
+
+  // Every copy of the read select steps on its own value, so synthesis keeps
+  // them apart.
   always_ff @(posedge clk) begin
     if (!valid_clear_n) begin
-      spare_valid <= '0;
+      read_select <= '0;
     end else begin
-      spare_valid <= {2{!out_ready && out_valid[0]}} & spare_kept;
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        read_select[c] <= read_select[c] ^ leave;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid[0]) begin
-      spare_data <= in_data;
-    end
-  end
-
-  // output registers: the next pair with the ready, else the held pair, or
-  // the next pair while none is held
+  // write side
   always_ff @(posedge clk) begin
     if (!valid_clear_n) begin
-      out_valid <= '0;
+      write_slot <= 1'b0;
     end else begin
-      out_valid <= ({2{out_ready}} & next_valid) | ({2{!out_ready}} & valid_unless_ready);
+      write_slot <= write_slot ^ in_valid[0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_data <= ({2*WIDTH{out_ready}} & next_data) | ({2*WIDTH{!out_ready}} & data_unless_ready);
-  end
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic write_here;
+    logic leave_here;
 
-  assign empty = !out_valid[0] && !spare_valid[0];
+    assign write_here = in_valid[0] && (write_slot == 1'(s));
+    assign leave_here = leave && (read_select[0] == 1'(s));
+
+    always_ff @(posedge clk) begin
+      if (!valid_clear_n) begin
+        slot_valid[s] <= '0;
+      end else if (write_here) begin
+        slot_valid[s] <= in_valid;
+      end else if (leave_here) begin
+        slot_valid[s] <= '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_here) begin
+        slot_data[s] <= in_data;
+      end
+    end
+  end
 
 endmodule
