@@ -10,29 +10,9 @@ set_global_routing_layer_adjustment M8 1.0
 
 # Overflow repair
 # At top-route-01 each of the router's extra iterations took two to five
-# minutes, with the overflow in the spine between x 250 and 350 um falling
-# from 2,784 at the fifth to 1,983 at the tenth. The router stops after 15
-# and keeps what overflow is left, which the report names and detailed
-# routing must clear, so that the first complete pass reaches sign-off.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose"
-
-# Clock nets without their non-default rule
-# The tree builder gives each tree's root nets double spacing. At
-# top-route-02 the register tree's root ran along the spine's bottom row,
-# beside the south banks, and global routing counted 200 tracks of overflow
-# in each gcell of it over the bank (5,800 of 15,020 at the tenth
-# iteration), until it dropped the rule itself after 15 iterations (GRT-0273)
-# and did the same to the next net 15 iterations later. The rule is taken off
-# every clock net here instead; the specification asks for no spacing rule on
-# the clock.
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
-}
-puts "global_route.tcl: non-default rule taken off $cleared clock nets"
+# minutes. Since top-route-05 the top has routed without overflow after three
+# of them, so the router gets 15 and the run stops if any overflow is left.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -verbose"
 
 # The divider's clock nets
 # The tree hook keeps the divider's clock cells and nets from repair
