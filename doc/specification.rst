@@ -419,6 +419,38 @@ hold ends.
 Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
 ``rst_n`` = 1).
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Every register of the top and of the eight banks is clocked at one mean
+arrival, which is also the reference of every port budget. Port paths get no
+common-path credit, so the 5% derate takes 5% of that arrival on each side of
+a port register, and the arrival is kept as short as the banks allow. The
+budget at SS, from top-route-09's placement with the tree of top-route-10:
+
+================================ ============ =================================
+part                             SS           how it is set
+================================ ============ =================================
+``clk`` port to the bank pins    220-235 ps   trunk of seven SLVT BUFx16f: port,
+                                              spine, one buffer a side, one tap
+                                              a column
+bank pin to the bank's registers 148-260 ps,  the signed-off bank's own tree
+                                 mid 193 ps   (its slow view)
+banks' registers, mean           about 415 ps sum of the two above
+top's tree alone                 309 ps mean  SLVT buffers, clusters of 40
+                                              within 80 um, a buffer every
+                                              100 um
+delay ahead of the top's trees   4 buffers    added until the top's mean is
+                                              within 12 ps of the banks'
+top's registers, mean            about 415 ps
+================================ ============ =================================
+
+The banks therefore set the arrival. The stock tree with LVT buffers put the
+top's registers at 435 ps before repair and about 470 ps after global
+routing, and the trunk of LVT BUFx12 reached the bank pins at 276 ps, so the
+banks' registers came at 470 ps. The derate then took about 24 ps a side,
+where it now takes about 21.
+
 Late change
 -----------
 

@@ -9,7 +9,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
 
 # Bank clock pins by column, west to east
 set columns {}
@@ -139,8 +139,10 @@ proc bank_pin_arrival {} {
 
 legalize
 set target [expr {[mean_clock_arrival clk slow] - $bank_delay}]
-# A BUFx12 at the root adds about 24 ps at SS: the first guess takes them
-# all at once, and single ones follow until the pins are within 12 ps.
+
+# Trunk delay, where the bank pins come early
+# A trunk buffer adds about 20 ps at SS: the first guess takes them all at
+# once, and single ones follow until the pins are within 12 ps.
 set added 0
 set input [[$block findInst bank_clk_root] findITerm A]
 proc add_delay {count} {
@@ -151,18 +153,67 @@ proc add_delay {count} {
   }
   legalize
 }
-set first [expr {int(($target - [bank_pin_arrival]) / 24.0)}]
+set first [expr {int(($target - [bank_pin_arrival]) / 20.0)}]
 if {$first > 0} {
   add_delay $first
 }
 while {[bank_pin_arrival] < $target - 12.0 && $added < 30} {
   add_delay 1
 }
-if {[bank_pin_arrival] > $target + 12.0} {
-  puts "cts_post.tcl: WARNING the bank pins arrive [format %.1f [expr {[bank_pin_arrival] - $target}]] ps after their target"
+
+# Register tree delay, where the bank pins come late
+# The trunk is the shortest path from the port to the spine's taps, and the
+# bank's own tree comes behind it. Where the banks' registers still come after
+# the top's, the top's trees wait for them behind delay buffers between the
+# clk port and the builder's roots. They stand 10 um apart along the row,
+# since a cluster of clock buffers at the clk entry gave the top's worst
+# drop at top-signoff-01.
+set roots {}
+foreach iterm [$port getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "bank_clk_root"} {
+    lappend roots $iterm
+  }
 }
-puts [format "cts_post.tcl: bank clock trunk, 7 buffers and %d for delay; bank pins at %.1f ps, target %.1f ps (registers' mean %.1f ps less the bank's %.1f ps), SS" \
-  $added [bank_pin_arrival] $target [mean_clock_arrival clk slow] $bank_delay]
+if {![llength $roots]} {
+  error "cts_post.tcl: no tree root on the clk port's net"
+}
+proc bank_lateness {} {
+  upvar bank_delay bank_delay
+  return [expr {[bank_pin_arrival] + $bank_delay - [mean_clock_arrival clk slow]}]
+}
+proc add_tree_delay {} {
+  upvar tree_added tree_added tree_input tree_input roots roots port port block block buffer buffer x x y y dbu dbu
+  if {$tree_added == 0} {
+    lassign [[[lindex $roots 0] getInst] getLocation] x y
+    set delay_net [trunk_buffer tree_clk_delay0 $x $y $port]
+    foreach iterm $roots {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+    set tree_input [[$block findInst tree_clk_delay0] findITerm A]
+  } else {
+    set tree_input [buffer_ahead $tree_input tree_clk_delay$tree_added]
+    [$tree_input getInst] setLocation [expr {$x + $tree_added * 10 * $dbu}] $y
+  }
+  incr tree_added
+}
+
+# About 20 ps a buffer: a guess for all but the last, then single ones
+set tree_added 0
+set lateness [bank_lateness]
+while {$lateness > 12.0 && $tree_added < 30} {
+  set count [expr {max(1, int($lateness / 20.0) - 1)}]
+  for {set i 0} {$i < $count} {incr i} {
+    add_tree_delay
+  }
+  legalize
+  set lateness [bank_lateness]
+}
+puts [format "cts_post.tcl: bank clock trunk, 7 buffers and %d for delay; %d delay buffers ahead of the register trees; bank pins at %.1f ps, the bank's registers %.1f ps after its pin, the top's registers' mean %.1f ps, SS" \
+  $added $tree_added [bank_pin_arrival] $bank_delay [mean_clock_arrival clk slow]]
+if {abs([bank_lateness]) > 12.0} {
+  puts [format "cts_post.tcl: WARNING the banks' registers come %.1f ps from the top's" [bank_lateness]]
+}
 
 # Divider clock
 # The divider's flop, detached in cts_pre.tcl, takes clk from the port
