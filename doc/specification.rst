@@ -317,14 +317,15 @@ Changes after the freeze, each with its reason:
   memory and rebuilt it with words paired, and sign-off's comparison of
   the final netlist with the RTL (``rtl``) found 366 registers without a
   counterpart by name (top-signoff-03).
-* The descriptor output stage is a queue of two slots that drives the port
-  through a multiplexer, with the read select copied eight times, in place
-  of output registers loaded through ``qm_desc_ready`` and a spare pair. The
-  function is the same cycle for cycle. With the ready in front of all 80
-  data registers, its path from the port needed the input buffer, an OR2,
-  three levels of repair buffers and two complex gates, 251 ps against 276,
-  and the stage missed by about 40 ps whichever way its clock moved
-  (top-route-09).
+* The descriptor output stage's data registers take whether a pair is held
+  from eight copies of ``qm_desc_valid[0]``'s register, one for each ten
+  bits, with the same function cycle for cycle. With one copy, the ready's
+  enable gate drove all 80 data registers through three levels of repair
+  buffers, 251 ps of the 276 that its port budget leaves, and the stage
+  missed by about 40 ps whichever way its clock moved (top-route-09). A
+  queue of two slots with a multiplexer at the port, tried first, cut the
+  ready's path but added two gates to the output side, which had no more
+  to give (-129 ps on ``qm_desc_valid`` placed, top-route-10).
 
 Top pipeline
 ------------
@@ -358,14 +359,15 @@ queue of 32 until their packet's last body write has been launched, then leave
 two a cycle through the north output stage. The descriptors of a closed
 packet go to the release router instead.
 
-The output stage is a queue of two pair slots under the queue-manager pins.
-The slot at its head drives the port through a multiplexer whose select is
-a register, copied once for every ten or so port bits. ``qm_desc_ready``
-only steps those select copies and clears the valid of the slot that leaves,
-so it reaches a dozen flops through one or two gates and never the data
-registers. The queue writes a pair into the free slot whenever the stage is
-not full, and a pair written into an empty stage is at the port in the next
-cycle, so the stage adds no latency.
+The output stage holds the output registers and one spare pair beside them,
+under the queue-manager pins. ``qm_desc_ready`` only enables the output
+registers and sets the spare's valid, so it crosses the 115 um of M7 into one
+gate level. The output registers learn whether a pair is held from eight
+copies of the first lane's valid, so that the ready meets eight enable gates
+and each of them ten multiplexers. The queue hands a pair over whenever the
+spare is empty, and the spare catches it when the output registers are held.
+A pair that finds the output registers free goes straight into them, so the
+stage adds no latency.
 
 Release routing
 ~~~~~~~~~~~~~~~
