@@ -267,7 +267,7 @@ FULL = BANK_VIEW_SOURCE=6_final
 LOGS = build/logs
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-bank signoff-top signoff-scripts handoff top-abstract
+.PHONY: signoff signoff-bank signoff-top signoff-scripts top-abstract
 
 signoff: signoff-bank signoff-top signoff-scripts
 
@@ -286,17 +286,6 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top fourstate flat-timing targets \
 	  BANK_SCAN_DB=$(BANK_ECO_RESULTS)/6_final.odb > $(LOGS)/scripts.log 2>&1 || \
 	  { tail -40 $(LOGS)/scripts.log; exit 1; }
-
-# Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist,
-# SPEF and SDC
-HANDOFF = build/handoff
-
-handoff: top-abstract
-	mkdir -p $(HANDOFF)/ipw_bank $(HANDOFF)/ipw_top
-	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/ipw_bank.lef $(BANK_ECO_RESULTS)/ipw_bank_*.lib \
-	  $(BANK_ECO_RESULTS)/6_final.v $(BANK_ECO_RESULTS)/6_final.spef sdc/ipw_bank.sdc $(HANDOFF)/ipw_bank/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/ipw_top.lef $(TOP_FINAL_RESULTS)/ipw_top_*.lib \
-	  $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef sdc/ipw_top.sdc sdc/ipw_top_shift.sdc $(HANDOFF)/ipw_top/
 
 # Continuous integration
 # The bench, the lock and mutants run beside the bank
@@ -328,3 +317,4 @@ ci-early: bank-abstract top-synth
 
 include mk/verify.mk
 include mk/scripts.mk
+include mk/handoff.mk
