@@ -63,3 +63,66 @@ AXI4-Lite      940 ps         940 ps         against ``s_axi_aclk``
 ``rst_n``      470 ps
 scan           3 ns           3 ns           shift mode at 100 MHz
 ============== ============== ============== ====================================
+
+Hand-off
+--------
+
+``make handoff`` builds both levels as sign-off does, the bank through its
+timing ECO and the top through its own, writes the views of the bank's late
+change, and copies every level's views and frozen database into
+``build/handoff``. The folder is written anew on each run. The late change
+keeps the bank's outline and pins, so its files stand in ``ipw_bank/late``
+under the same names.
+
+=============================== ================================================ ====================
+file                            content                                          corner or mode
+=============================== ================================================ ====================
+``ipw_top/ipw_top.odb``         routed top after its ECO, as frozen
+``ipw_top/ipw_top.gds``         layout, with the frozen bank's layout merged in
+``ipw_top/ipw_top.lef``         abstract: outline, pins and blockages
+``ipw_top/ipw_top_slow.lib``    timing model                                     SS
+``ipw_top/ipw_top_typ.lib``     timing model                                     TT
+``ipw_top/ipw_top_fast.lib``    timing model                                     FF
+``ipw_top/ipw_top.v``           netlist, banks as cells, no physical-only cells
+``ipw_top/ipw_top.spef``        parasitics of the top's own nets                 SS, TT and FF
+``ipw_top/ipw_top.sdc``         constraints                                      ``func``
+``ipw_top/ipw_top_shift.sdc``   constraints                                      ``shift``
+``ipw_bank/ipw_bank.odb``       routed bank after its timing ECO, as frozen
+``ipw_bank/ipw_bank.gds``       layout
+``ipw_bank/ipw_bank.lef``       abstract: outline, pins and blockages
+``ipw_bank/ipw_bank_slow.lib``  timing model                                     SS
+``ipw_bank/ipw_bank_typ.lib``   timing model                                     TT
+``ipw_bank/ipw_bank_fast.lib``  timing model                                     FF
+``ipw_bank/ipw_bank.v``         netlist, no physical-only cells
+``ipw_bank/ipw_bank.spef``      parasitics                                       SS, TT and FF
+``ipw_bank/ipw_bank.sdc``       constraints and partition budgets                ``func`` and ``shift``
+``ipw_bank/late/``              the same nine files for the bank with the late   as above
+                                change
+``SHA256SUMS``                  checksum of every other file
+=============================== ================================================ ====================
+
+========= ================= ======== ============
+corner    Liberty view      supply   temperature
+========= ================= ======== ============
+SS        ``*_slow.lib``    0.63 V   100 C
+TT        ``*_typ.lib``     0.70 V   25 C
+FF        ``*_fast.lib``    0.77 V   0 C
+========= ================= ======== ============
+
+Each routed level is extracted once. The kit's OpenRCX rules describe a
+single process corner and its layer RC for estimates is one set, so the
+wires have the same parasitics at every corner. Each level's one SPEF
+serves SS, TT and FF, each Liberty view was written with it, and the
+corners differ in the cells only. Where the late change comes without a SPEF, ``make
+handoff`` extracts it as the final report does.
+
+The Liberty views are written with no mode set, so they hold the scan arcs
+beside the functional ones. The bank's SDC holds both modes, and
+``SIGNOFF_MODE`` (``func`` or ``shift``) in the environment selects one;
+without it the file gives the flow's constraints. Both levels' SDCs take
+the reference of their port budgets from ``at_mean_arrival`` in sign-off's
+``sdc.tcl``, so a tool that reads them needs that file too.
+
+The top in the hand-off was built and timed on the frozen bank. Before the
+late change replaces the frozen bank in the chip, the top has to be timed
+again on the views in ``ipw_bank/late``.

@@ -223,9 +223,11 @@ then the project's own scripts: the scan shift simulation on both routed
 levels, the four-state simulation, flat timing across both levels in `sta`
 (`make flat-timing`, SS and FF in both modes) and the targets that the
 command does not measure (`make targets`). Each step logs to `build/logs`.
-It takes several hours and runs outside CI. `make handoff` collects the GDS,
-LEF, Liberty views (slow, typical, fast), netlist, SPEF and SDC of each level
-under `build/handoff`. A flow stage is redone when the content of its inputs
+It takes several hours and runs outside CI. `make handoff` builds both levels
+the same way, writes the views of the bank's late change, and collects the
+frozen database, GDS, LEF, Liberty views (slow, typical, fast), netlist, SPEF
+and SDCs of each level and of the late bank under `build/handoff`
+(Integration notes, Hand-off). A flow stage is redone when the content of its inputs
 changes (`scripts/stage_stamps.sh`), not their dates.
 
 ## Tools
