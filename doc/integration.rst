@@ -126,3 +126,75 @@ the reference of their port budgets from ``at_mean_arrival`` in sign-off's
 The top in the hand-off was built and timed on the frozen bank. Before the
 late change replaces the frozen bank in the chip, the top has to be timed
 again on the views in ``ipw_bank/late``.
+
+Partition budgets
+-----------------
+
+The bank is built once against ``ipw_bank/ipw_bank.sdc`` and placed eight
+times, so each port has one budget that holds wherever the bank stands.
+Every port but ``clk`` gets a maximum of 600 ps and a minimum of 0 in both
+directions and both modes. The reference is the clock pin of the bank
+register whose arrival is nearest the mean of all the bank's registers. The
+top clocks its own registers at that same mean (Assisi-IPW specification,
+Clock insertion), so a top register's edge and the reference coincide. The
+941 ps cycle then splits into 600 ps for the top, 28 ps of setup
+uncertainty and 313 ps for the bank.
+
+The top's side also carries 5% of its register's clock arrival, 21 ps of
+its 415 ps at SS, because port paths get no common-path credit. The groups
+that cross most of the spine need the most of the 600 ps: the write
+broadcast, which the write launch sends from one end of the spine to the
+banks at the other, the egress read from the east end, and the response OR
+chain from the west banks to the return register in the east column. The
+worst input and the worst output at SS:
+
+======================================= ============ ============
+part of the cycle (ps)                  ``wr_*``     ``rs_*``
+======================================= ============ ============
+derate of the top register's clock      21           21
+top register, clock to output           110
+top wire and logic                      409          418
+top register, setup                                  21
+**top side, of 600**                    **539**      **460**
+clock uncertainty                       28           28
+**bank side, of 313**                   **296**      **180**
+left over                               78           273
+======================================= ============ ============
+
+Every group, with the top's end of its worst path and that path's run from
+the bank pin:
+
+================================ ==== === ============================ ==== ======== =========
+group                            bits dir top end                      run  top side bank side
+                                                                       (um) (ps)     (ps)
+================================ ==== === ============================ ==== ======== =========
+``wr_*``                         296  in  write launch                 425  539      296
+``hw_*``                         148  in  write launch                 345  472      213
+``rd_*``                         13   in  read issue, east end         415  488      213
+``rel_*`` to the bank            45   in  release router, spine middle 245  320      200
+``walk_in_*``, ``walk_out_free`` 10   in  ring register of the hop     115  308      198
+``rst_n``                        1    in  bank reset register          355  464      189
+``rs_*``                         266  out return register, east column 475  460      180
+``rel_space``, ``rel_drop``      2    out drop counters                275  385      174
+``walk_out_*``, ``walk_in_free`` 10   out ring register of the hop     135  161      175
+``fr_*``                         32   out offer queue of the bank      145  263      210
+================================ ==== === ============================ ==== ======== =========
+
+``bank_id`` is tied at the top. ``scan_en`` is held by both modes, and the
+scan ports keep the same 600 ps in shift mode, where the cycle is 10 ns.
+
+The bank's side is measured on the signed-off bank with its SPEF, at SS in
+``func`` mode, as 313 ps less the group's worst slack. The minimum of 0 ps
+lets a top register on the same edge reach a bank pin at once, so each of
+the bank's 519 inputs carries a hold buffer at its pin, up to 178 ps at SS
+on ``wr_data``. They are most of what the inputs take of their 313 ps, and
+they leave ``wr_data`` 17 ps.
+
+The top's figures are estimates. The floorplan fixes the banks, the spine
+and the bank pins' order, but not where the top's registers stand, so the
+runs are measured from the bank pins to the registers as top-route-08
+placed them. Its delays are read on that placement at SS with Steiner
+wires at the RC of the spine's layers (M4 and M6 along the spine, M5
+across it) and the signed-off bank's slow view. With the flow's average
+layer RC instead they come out up to 18% higher, and ``wr_*`` then needs
+587 ps.
