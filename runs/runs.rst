@@ -61,6 +61,7 @@ top-route-09, routed      0bc50bb   ipw_top  global    -47.4    -2,292   +10.0  
 bank-route-02             bdb1b67   ipw_bank routed    +14.75   0        +5.3     0         0     11,856     n/a
 bank-route-02, sign-off   6c0bf69   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
 top-route-09, stopped     0bc50bb   ipw_top  detailed  n/a      n/a      n/a      0         2,448 148,586    n/a
+top-route-10              be4ba8f   ipw_top  placed    -135.7   -21,664  n/a      not run   n/a   148,586    38,368
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
