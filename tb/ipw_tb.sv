@@ -147,6 +147,12 @@ module ipw_tb;
     PAIR_LANE1
   } pairing_e;
 
+  typedef enum int {
+    READY_RANDOM,
+    READY_ALTERNATE,
+    READY_ALTERNATE_INVERTED
+  } ready_mode_e;
+
   typedef struct {
     logic [255:0] data;
     bit sop;
@@ -234,7 +240,19 @@ module ipw_tb;
   int measure_starved;
 
   // queue manager
+  ready_mode_e desc_ready_mode;
   int desc_ready_percent;
+  bit desc_held;
+  logic [1:0] held_valid;
+  logic [9:0] held_dest;
+  logic [17:0] held_head;
+  logic [21:0] held_chain;
+  logic [1:0] held_nobody;
+  logic [27:0] held_bytes;
+  int desc_pairs_taken;
+  int desc_both_taken;
+  int desc_held_cycles;
+  int desc_both_held;
   int release_delay_min;
   int release_delay_max;
   pairing_e pairing;
@@ -406,6 +424,7 @@ module ipw_tb;
     qm_copies.delete();
     raw_releases.delete();
     rel_holding = 0;
+    desc_held = 0;
     eg_manual.delete();
     eg_outstanding.delete();
     eg_walks.delete();
@@ -630,9 +649,27 @@ module ipw_tb;
     ipw_copy copy;
     ipw_packet packet;
     string error;
-    error = model.descriptor(int'(qm_desc_dest[lane*5 +: 5]), qm_desc_head[lane*9 +: 9],
-                             qm_desc_chain[lane*11 +: 11], qm_desc_nobody[lane], int'(qm_desc_bytes[lane*14 +: 14]),
-                             tick, copy);
+    int dest;
+    logic [8:0] head;
+    logic [10:0] chain;
+    bit nobody;
+    int bytes;
+    dest = int'(qm_desc_dest[lane*5 +: 5]);
+    head = qm_desc_head[lane*9 +: 9];
+    chain = qm_desc_chain[lane*11 +: 11];
+    nobody = qm_desc_nobody[lane];
+    bytes = int'(qm_desc_bytes[lane*14 +: 14]);
+
+    // the same descriptor again while its copy is still held
+    if (model.head_owner.exists(int'(head))) begin
+      copy = model.head_owner[int'(head)];
+      if (repeats(copy, dest, chain, nobody, bytes)) begin
+        fail($sformatf("descriptor of packet %0d copy %0d (dest %0d, head 0x%03h) taken again, first at tick %0d",
+                       copy.packet.id, copy.index, dest, head, copy.desc_cycle));
+      end
+    end
+
+    error = model.descriptor(dest, head, chain, nobody, bytes, tick, copy);
     expect_ok(error);
     if (copy == null) begin
       return;
@@ -655,6 +692,63 @@ module ipw_tb;
     if (packet.policy == POLICY_VERIFY && packet.descriptors == packet.dest_count) begin
       verify_packet(packet);
     end
+  endfunction
+
+  function automatic bit repeats(ipw_copy copy, int dest, logic [10:0] chain, bit nobody, int bytes);
+    ipw_packet packet;
+    packet = copy.packet;
+    if (copy.dest != dest || packet.bytes != bytes || packet.nobody() != nobody) begin
+      return 0;
+    end
+    return nobody ? chain == '0 : chain == packet.chain;
+  endfunction
+
+  // A pair that was not taken is presented again as it was, because
+  // qm_desc_ready only enables the output registers (Assisi-IPW
+  // specification, Descriptors). We judge the valids and the fields of the
+  // valid lanes.
+  function automatic void check_held_pair();
+    if (!desc_held || !rst_n_sampled || in_core_reset) begin
+      return;
+    end
+    if (qm_desc_valid !== held_valid) begin
+      fail($sformatf("held descriptor pair changed its valids from %b to %b", held_valid, qm_desc_valid));
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (held_valid[lane] && {qm_desc_dest[lane*5 +: 5], qm_desc_head[lane*9 +: 9], qm_desc_chain[lane*11 +: 11],
+                               qm_desc_nobody[lane], qm_desc_bytes[lane*14 +: 14]} !==
+                              {held_dest[lane*5 +: 5], held_head[lane*9 +: 9], held_chain[lane*11 +: 11],
+                               held_nobody[lane], held_bytes[lane*14 +: 14]}) begin
+        fail($sformatf("held descriptor lane %0d changed from dest %0d head 0x%03h to dest %0d head 0x%03h",
+                       lane, held_dest[lane*5 +: 5], held_head[lane*9 +: 9], qm_desc_dest[lane*5 +: 5],
+                       qm_desc_head[lane*9 +: 9]));
+      end
+    end
+  endfunction
+
+  function automatic void note_pair();
+    desc_held = 0;
+    if (in_core_reset || !rst_n || qm_desc_valid[0] !== 1'b1) begin
+      return;
+    end
+    if (qm_desc_ready) begin
+      desc_pairs_taken++;
+      if (qm_desc_valid[1] === 1'b1) begin
+        desc_both_taken++;
+      end
+      return;
+    end
+    desc_held = 1;
+    desc_held_cycles++;
+    if (qm_desc_valid[1] === 1'b1) begin
+      desc_both_held++;
+    end
+    held_valid = qm_desc_valid;
+    held_dest = qm_desc_dest;
+    held_head = qm_desc_head;
+    held_chain = qm_desc_chain;
+    held_nobody = qm_desc_nobody;
+    held_bytes = qm_desc_bytes;
   endfunction
 
   // A packet's last copy stays while egress still reads the packet, because
@@ -737,10 +831,16 @@ module ipw_tb;
   endfunction
 
   function automatic void queue_manager();
-    qm_desc_ready = rng.chance(desc_ready_percent);
+    check_held_pair();
+    case (desc_ready_mode)
+      READY_ALTERNATE: qm_desc_ready = tick % 2 == 0;
+      READY_ALTERNATE_INVERTED: qm_desc_ready = tick % 2 == 1;
+      default: qm_desc_ready = rng.chance(desc_ready_percent);
+    endcase
     if (!in_core_reset && qm_desc_valid == 2'b10) begin
       fail("descriptor lane 1 valid without lane 0");
     end
+    note_pair();
     if (qm_desc_ready && rst_n && !in_core_reset) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (qm_desc_valid[lane]) begin
@@ -1364,6 +1464,7 @@ module ipw_tb;
     auto_dest_force = '0;
     auto_pace_heads = 0;
     auto_policy = POLICY_DELAY;
+    desc_ready_mode = READY_RANDOM;
     desc_ready_percent = 100;
     release_delay_min = 10;
     release_delay_max = 100;
@@ -1779,7 +1880,8 @@ module ipw_tb;
     finish_run($sformatf("%s, %0d entries rewritten", model_counts(), writes));
   endtask
 
-  // Odd packets, drops, the largest packet and the register map
+  // Odd packets, drops, the largest packet, the register map and the north
+  // port under stalls
   task automatic run_edge();
     ipw_packet largest;
     int stale;
@@ -1934,6 +2036,8 @@ module ipw_tb;
     wait_for("reads", 500);
     wait_for("releases", 500);
 
+    descriptor_stalls();
+
     // counters clear
     axi_write_reg(REG_CTRL, 32'h3);
     expect_reg(REG_CTRL, 32'h1);
@@ -1941,6 +2045,82 @@ module ipw_tb;
     drain();
     finish_run($sformatf("%s, %0d releases of freed chains dropped", model_counts(), stale_total));
   endtask
+
+  // The north port with the descriptor stage full and held. Packets of at
+  // most two cells with eight or more destinations give two descriptors a
+  // cycle, more than qm_desc_ready lets go, so the queue behind the stage
+  // fills and holds the ingress. The ready falls on random cycles, then on
+  // every other cycle in both phases of the alternation. The last phase has
+  // packets of one or two destinations, so that the stage also holds lane 0
+  // alone.
+  task automatic descriptor_stalls();
+    ready_mode_e modes[5] = '{READY_RANDOM, READY_ALTERNATE, READY_ALTERNATE_INVERTED, READY_RANDOM, READY_ALTERNATE};
+    int percents[5] = '{50, 0, 0, 20, 0};
+    int fewest[5] = '{8, 8, 8, 8, 1};
+    int most[5] = '{32, 32, 32, 32, 2};
+    int longest[5] = '{1, 1, 1, 1, 3};
+    int taken;
+    int held;
+    int ingress_held;
+    bit loaded;
+    string mode;
+
+    auto_policy = POLICY_DELAY;
+    release_delay_min = 20;
+    release_delay_max = 200;
+    eg_percent = 20;
+    auto_traffic = 1;
+    foreach (modes[i]) begin
+      desc_ready_mode = modes[i];
+      desc_ready_percent = percents[i];
+      auto_dest_min = fewest[i];
+      auto_dest_max = most[i];
+      auto_body_max = longest[i];
+      desc_pairs_taken = 0;
+      desc_both_taken = 0;
+      desc_held_cycles = 0;
+      desc_both_held = 0;
+      taken = model.descriptors_seen;
+      ingress_held = 0;
+      repeat (600) begin
+        step();
+        if (in_holding && in_ready !== 1'b1) begin
+          ingress_held++;
+        end
+      end
+
+      // the load that the phase is for
+      held = desc_held_cycles;
+      if (fewest[i] > 1) begin
+        loaded = held >= 100 && desc_both_held * 2 >= held && ingress_held >= 100;
+      end else begin
+        loaded = held - desc_both_held >= 20;
+      end
+      mode = ready_mode_text(modes[i], percents[i]);
+      if (!loaded) begin
+        fail($sformatf("north port not loaded with ready %s: %0d held cycles, %0d of both lanes, ingress held %0d",
+                       mode, held, desc_both_held, ingress_held));
+      end
+      $display("%s: ready %s, %0d descriptors, %0d pairs taken (%0d of both lanes)", test_name, mode,
+               model.descriptors_seen - taken, desc_pairs_taken, desc_both_taken);
+      $display("%s: ready %s, %0d cycles held (%0d of both lanes), ingress held %0d cycles", test_name, mode, held,
+               desc_both_held, ingress_held);
+    end
+    auto_traffic = 0;
+    eg_percent = 0;
+    wait_for("descriptors", 3000);
+    desc_ready_mode = READY_RANDOM;
+    desc_ready_percent = 100;
+    wait_for("reads", 1000);
+  endtask
+
+  function automatic string ready_mode_text(ready_mode_e mode, int percent);
+    case (mode)
+      READY_ALTERNATE: return "alternate";
+      READY_ALTERNATE_INVERTED: return "alternate inverted";
+      default: return $sformatf("random %0d%%", percent);
+    endcase
+  endfunction
 
   // Chains that all start in one bank, released in one burst
   task automatic run_ring();
