@@ -54,6 +54,16 @@ reason = "scan chains are stitched in the layout; the RTL declares the ports and
 patch = "tests/faults/axi_enable_off_edge.patch"
 fails = "bench"
 
+# The bench's checks at the north port: a pair taken twice, and a pair that
+# changes while qm_desc_ready is low.
+[[fault]]
+patch = "tests/faults/desc_repeat_on_rise.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/desc_drop_on_fall.patch"
+fails = "bench"
+
 # Port bits that the AXI4-Lite protocol leaves fixed or unused here
 [[allow]]
 what = "constant_output"
