@@ -123,8 +123,10 @@ port                      dir width description
 ========================= === ===== ===============================================
 
 A descriptor lane is transferred when its valid and ``qm_desc_ready`` are both
-high. Lane 1 is valid only when lane 0 is. ``qm_desc_chain`` is zero when
-``qm_desc_nobody`` is set. The release lanes follow the same rule, and
+high. Lane 1 is valid only when lane 0 is. A pair that is not taken stays on
+the port unchanged, valids and fields of every valid lane, until the cycle in
+which it is taken, and each descriptor is presented until taken exactly once.
+``qm_desc_chain`` is zero when ``qm_desc_nobody`` is set. The release lanes follow the same rule, and
 release lane 1 may be valid alone.
 
 AXI4-Lite (south)

@@ -1,0 +1,67 @@
+Known weaknesses
+================
+
+These are weaknesses of the design, its flow and its own checks that are
+known and left as they are, with what was seen. An item that is fixed says
+so, with the commit.
+
+* the bad cases of the placement gate, the floorplan check and the scan shift
+  simulation pass when the check fails for any reason, not only for the
+  planted fault (the four-state and coverage bad cases do check the reason);
+* the flow repairs every failing endpoint after the tree and after global
+  routing (``TNS_END_PERCENT`` 100 since ``0bc50bb``), which took 1,297 s at
+  top-route-09's global routing against 1,155 s for the worst 5% at
+  top-route-08, and would take much longer if the misses grew again;
+* with both corners loaded, the fast corner still takes the slow corner's
+  latency up to the divider, which is clocked 360 ps after the port's edge at
+  SS behind eight delay buffers: hold repair between ``clk`` and ``clk_axi``
+  then works on misses larger than one corner alone has; the forwarded clock's
+  port paths stay cut in the flow (``flow/ipw_top/flow_exceptions.sdc``);
+* the AXI4-Lite fence is exclusive, so the buffers that repair adds for its
+  registers stand outside it;
+* the four-state simulation runs four RTL modules that Icarus cannot read
+  through Yosys, where an ``if`` becomes a multiplexer, so they can show an
+  unknown that the RTL would not;
+* ``make signoff`` has not run end to end; its steps ran one by one on the
+  routed tops of top-route-03 and top-route-04;
+* the flow's make rules rebuild from synthesis when an RTL file is newer than
+  the results: editing RTL while a run of the top goes on restarts its later
+  steps from synthesis (seen once, at top-route-03's final stage, stopped
+  within a minute);
+* the top's global placement makes a single timing-driven pass, because the
+  stock passes abort inside OpenSTA on this netlist; which single pass
+  completes depends on the netlist, so an RTL change can bring the abort back
+  (top-route-04's netlist completed the 50% pass);
+* the top's global routing runs with ``-allow_congestion``, so a later change
+  that brings overflow back would pass into detailed routing with a warning
+  and no stop. Fixed in ``be4ba8f``: global routing runs without
+  ``-allow_congestion`` and stops on overflow.
+* the clock nets' spacing rule is taken off in the global-routing hook, after
+  the tree builder has put it on; asking the builder for no rule at the source
+  would be the simpler place, and needs the tree run again. Fixed in
+  ``be4ba8f``: the builder is asked for no rule (``-apply_ndr none``).
+* the descriptor output stage's rewrite (``747780e``, the ready in the last
+  gate) was not shown to help on its own: the stage's placed misses moved with
+  global placement from -33 to -363 ps until the region held it (top-route-05
+  to 08);
+* the top's placed figure moved by up to 330 ps between netlists that differ a
+  little (-41.5, -116.6, -362.9 and -31.0 ps on top-route-05 to 08), so one
+  placement meeting the bar says little about the next;
+* ``make targets`` estimates the top's drop with its own analysis when
+  sign-off has not measured it, and its leaving out of the registers that are
+  clocked apart has not yet run on a routed top;
+* the top's placed figure repeats exactly at eight threads on a new machine
+  (top-route-08), but top-route-09's detailed routing took 55 minutes for its
+  first pass beside other runs, against 87 minutes for the whole of
+  top-route-05's;
+* the bank's ECO on bank-route-02, with its old keep-out and again without it
+  and with nothing to change, stood at 160 spacing violations on M1 and M2 in
+  its detailed routing, where the routed bank's own had ended at none; the
+  cause was not found. Since ``6c0bf69`` the ECO skips detailed routing when
+  no net changed, which passes such a bank through as routed;
+* the scheduler's copy of an offer queue's valid bits (``ipw_offer_ready``)
+  repeats the queue's own valid-bit logic line for line; the queue could take
+  its bits from an instance of the copy, driven by its delayed pop;
+* the stage stamps are written when ``make`` starts: a stage input edited
+  while a run goes on makes the next ``make`` redo that stage (top-route-06's
+  placement ran twice).
