@@ -6,7 +6,7 @@
 ECO_WORK = build/eco
 ECO_DIR = eco/late_change
 ECO_BENCH_PATCHES ?= $(ECO_DIR)/bench.patch
-ECO_RTL_PATCHES ?=
+ECO_RTL_PATCHES ?= $(ECO_DIR)/rtl.patch
 ECO_FROZEN_PATCHES ?= $(ECO_BENCH_PATCHES)
 ECO_JOBS ?= 3
 ECO_HAZARD = +test=late_release
@@ -28,11 +28,15 @@ define eco_copy
 	done
 endef
 
-.PHONY: eco-rtl eco-hazard-frozen eco-rtl-bad
+.PHONY: eco-rtl eco-hazard eco-hazard-frozen eco-rtl-bad eco-hazard-frozen-bad
 
 # The sources with every patch
 eco-rtl:
 	$(call eco_copy,$(ECO_WORK)/src,$(ECO_BENCH_PATCHES) $(ECO_RTL_PATCHES))
+
+# The hazard run and every run of the bench on the patched copy
+eco-hazard: eco-rtl
+	ECO_JOBS=$(ECO_JOBS) scripts/eco_bench.sh $(ECO_WORK)/src $(ECO_WORK)/hazard --design-runs $(ECO_HAZARD)
 
 # The hazard run on the frozen RTL, with the bench and model patched, must
 # fail, and fail on the chain that the early release leaves behind.
@@ -57,3 +61,16 @@ eco-rtl-bad:
 	@cat $(ECO_WORK)/rtl_bad.log
 	@grep -q "tests/cases/eco_bad/rtl.patch does not apply" $(ECO_WORK)/rtl_bad.log || \
 	  { echo "eco-rtl failed for another reason than the patch"; exit 1; }
+
+# The frozen check on the fixed RTL must fail, since the hazard run passes.
+eco-hazard-frozen-bad:
+	@mkdir -p $(ECO_WORK)
+	@if $(MAKE) --no-print-directory -f mk/eco.mk eco-hazard-frozen \
+	    ECO_WORK=$(ECO_WORK)/bad ECO_FROZEN_PATCHES="$(ECO_BENCH_PATCHES) $(ECO_RTL_PATCHES)" \
+	    > $(ECO_WORK)/hazard_frozen_bad.log 2>&1; then \
+	  cat $(ECO_WORK)/hazard_frozen_bad.log; \
+	  echo "eco-hazard-frozen passed on the fixed RTL"; exit 1; \
+	fi
+	@cat $(ECO_WORK)/hazard_frozen_bad.log
+	@grep -q "the hazard run passed on the frozen RTL" $(ECO_WORK)/hazard_frozen_bad.log || \
+	  { echo "eco-hazard-frozen failed for another reason than the passing hazard run"; exit 1; }
