@@ -28,7 +28,7 @@ index b5a0be5..fd51b60 100644
      .count_read(count_read),
      .count_index(count_index),
 diff --git a/rtl/bank/ipw_bank_count.sv b/rtl/bank/ipw_bank_count.sv
-index 45627e9..29058cb 100644
+index 45627e9..757b538 100644
 --- a/rtl/bank/ipw_bank_count.sv
 +++ b/rtl/bank/ipw_bank_count.sv
 @@ -19,6 +19,8 @@ module ipw_bank_count
@@ -40,30 +40,32 @@ index 45627e9..29058cb 100644
  
    output logic count_write,
    output logic count_read,
-@@ -58,6 +60,7 @@ module ipw_bank_count
-   logic op_double;
+@@ -59,6 +61,7 @@ module ipw_bank_count
    logic [BODY_INDEX_W-1:0] op_index;
    logic busy;
-+  logic last_write_hit;
    logic check;
++  logic last_write_hit;
    logic check_drop;
    logic op_done;
-@@ -119,7 +122,12 @@ module ipw_bank_count
  
-   // A new operation also waits for the free of the previous one. A later
+@@ -121,7 +124,14 @@ module ipw_bank_count
    // release of the same chain must then find the cell free and be dropped.
--  assign busy = write_pending | count_free | start_pending | drop_again;
-+  // It also waits while the last cell of its chain is in the write input
-+  // register. With B = 1 that cell is the chain's first, which the used map
-+  // marks only once written, so the check is taken again after the write and
-+  // reads the count that the write set.
-+  assign last_write_hit = last_write & (last_write_chain == {bank_id, op_index});
-+  assign busy = write_pending | count_free | start_pending | drop_again | last_write_hit;
+   assign busy = write_pending | count_free | start_pending | drop_again;
    assign check = op_valid & !op_reading & !busy;
-   assign check_drop = check & !used_map[op_index];
+-  assign check_drop = check & !used_map[op_index];
++
++  // With B = 1 a release can reach the chain while its one cell, the last,
++  // is still in the write input register, before the used map shows it. The
++  // check then neither reads nor drops and is taken again after the write,
++  // so the read finds the count that the write set. The compare stays off
++  // the count read, which feeds the link and walk grants.
++  assign last_write_hit = last_write & (last_write_chain == {bank_id, op_index});
++  assign check_drop = check & !used_map[op_index] & !last_write_hit;
    assign count_read = check & used_map[op_index];
+   assign op_done = op_reading | check_drop | fold;
+ 
 diff --git a/rtl/bank/ipw_bank_write.sv b/rtl/bank/ipw_bank_write.sv
-index d7280ac..493582b 100644
+index d7280ac..fb6f60b 100644
 --- a/rtl/bank/ipw_bank_write.sv
 +++ b/rtl/bank/ipw_bank_write.sv
 @@ -29,6 +29,7 @@ module ipw_bank_write
@@ -78,7 +80,7 @@ index d7280ac..493582b 100644
    assign body_write_index = wr_index;
    assign body_write_data = wr_data;
  
-+  // a chain's last cell on the body bus, in whichever bank
++  // a chain's last cell on the body bus, for any bank
 +  assign last_write = wr_valid & !wr_header & wr_last;
 +
    always_comb begin
