@@ -28,7 +28,8 @@ define eco_copy
 	done
 endef
 
-.PHONY: eco-rtl eco-hazard eco-hazard-frozen eco-rtl-bad eco-hazard-frozen-bad
+.PHONY: eco-rtl eco-hazard eco-hazard-frozen eco-trace eco-synth eco-registers
+.PHONY: eco-rtl-bad eco-hazard-frozen-bad
 
 # The sources with every patch
 eco-rtl:
@@ -49,6 +50,20 @@ eco-hazard-frozen:
 	  { echo "eco: the hazard run failed for another reason than a chain left in the banks"; exit 1; }
 	@grep "^late_release round\|^BENCH FAIL" $(ECO_WORK)/hazard-frozen/run.test=late_release.log
 	@echo "eco: the hazard run fails on the frozen RTL as expected"
+
+# The hazard run with every bank's count unit and write input register
+# traced, on the patched copy and on the frozen RTL. The runs are not judged
+# here, since the frozen one fails.
+eco-trace: eco-rtl
+	$(call eco_copy,$(ECO_WORK)/frozen,$(ECO_FROZEN_PATCHES))
+	-ECO_JOBS=$(ECO_JOBS) ECO_EXTRA_SOURCES=$(ECO_DIR)/trace.sv \
+	  scripts/eco_bench.sh $(ECO_WORK)/src $(ECO_WORK)/trace $(ECO_HAZARD)
+	-ECO_JOBS=$(ECO_JOBS) ECO_EXTRA_SOURCES=$(ECO_DIR)/trace.sv \
+	  scripts/eco_bench.sh $(ECO_WORK)/frozen $(ECO_WORK)/trace-frozen $(ECO_HAZARD)
+	@for run in trace trace-frozen; do \
+	  grep -q "^TRACE" $(ECO_WORK)/$$run/run.test=late_release.log || { echo "eco-trace: no trace in $$run"; exit 1; }; \
+	  echo "eco-trace: $(ECO_WORK)/$$run/run.test=late_release.log"; \
+	done
 
 # A patch made against other sources must not apply.
 eco-rtl-bad:
@@ -74,3 +89,46 @@ eco-hazard-frozen-bad:
 	@cat $(ECO_WORK)/hazard_frozen_bad.log
 	@grep -q "the hazard run passed on the frozen RTL" $(ECO_WORK)/hazard_frozen_bad.log || \
 	  { echo "eco-hazard-frozen failed for another reason than the passing hazard run"; exit 1; }
+
+# Synthesis of the patched bank alone, as bank-synth runs it. The bank's
+# cell restrictions come from the Makefile, which must include this file.
+# ECO_SYNTH_RTL=rtl ECO_SYNTH_WORK=build/eco/flow-frozen gives the frozen
+# bank the same way, for comparison.
+FLOW_HOME ?= /opt/orfs/flow
+ECO_SYNTH_RTL ?= $(ECO_WORK)/src/rtl
+ECO_SYNTH_WORK ?= $(ECO_WORK)/flow
+
+eco-synth: eco-rtl
+	@test -n "$(BANK_DONT_USE)" || { echo "eco-synth: BANK_DONT_USE not set; run it from the Makefile"; exit 1; }
+	rm -rf $(ECO_SYNTH_WORK)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=flow/ipw_bank/config.mk WORK_HOME=$(ECO_SYNTH_WORK) NUM_CORES=$(ECO_JOBS) \
+	  DONT_USE_CELLS='$(BANK_DONT_USE)' \
+	  VERILOG_FILES="$(ECO_SYNTH_RTL)/ipw_pkg.sv $$(ls $(ECO_SYNTH_RTL)/common/*.sv | sort | tr '\n' ' ') $$(ls $(ECO_SYNTH_RTL)/bank/*.sv | sort | tr '\n' ' ')" \
+	  synth
+	ECO_NETLIST=$(ECO_SYNTH_WORK)/results/asap7/ipw_bank/base/1_2_yosys.v \
+	  ECO_LIBS="$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	    DESIGN_CONFIG=flow/ipw_bank/config.mk print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')" \
+	  sta -no_splash -exit $(ECO_DIR)/synth_timing.tcl > $(ECO_SYNTH_WORK)/synth_timing.log 2>&1
+	@grep "(MET)\|(VIOLATED)" $(ECO_SYNTH_WORK)/synth_timing.log
+	@grep "Chip area for top module" $(ECO_SYNTH_WORK)/reports/asap7/ipw_bank/base/synth_stat.txt
+
+# Registers, clock gates and macros that the new logic reaches within one
+# cycle, from the patched RTL. Their fan-in cones are what the ECO on the
+# routed bank must take.
+ECO_NEW_LOGIC = w:u_count.last_write_hit
+eco_comma = ,
+ECO_SEQUENTIAL = \$$dff,\$$sdff,\$$dffe,\$$sdffe,\$$sdffce,\$$adff,\$$adffe,\$$aldff,\$$dffsr,ICGx1_ASAP7_75t_R,fakeram7_256x32,fakeram7_64x256,fakeram_256x128
+
+eco-registers: eco-rtl
+	yosys -q -l $(ECO_WORK)/registers.log -p "\
+	  read_verilog -sv -lib $(ECO_WORK)/src/tb/cells/asap7_cells.sv $(ECO_WORK)/src/tb/macros/*.sv; \
+	  read_slang $(ECO_WORK)/src/rtl/ipw_pkg.sv $(ECO_WORK)/src/rtl/common/*.sv $(ECO_WORK)/src/rtl/bank/*.sv --top ipw_bank; \
+	  hierarchy -top ipw_bank; proc; memory; flatten; opt_clean; \
+	  select -set reached $(ECO_NEW_LOGIC) %co*:-$(ECO_SEQUENTIAL); \
+	  select -set ends $(foreach type,$(subst $(eco_comma), ,$(ECO_SEQUENTIAL)),t:$(type)); \
+	  tee -q -o $(ECO_WORK)/registers.raw select -list @reached %co1 @ends %i"
+	@sed 's|^ipw_bank/||; s|^\$$driver\$$||; s|^\$$memory\\||; s|^\$$\\||; s|\$$[0-9]*$$||' \
+	  $(ECO_WORK)/registers.raw | sort > $(ECO_WORK)/registers.txt
+	@test -s $(ECO_WORK)/registers.txt || { echo "eco-registers: the new logic reaches no register"; exit 1; }
+	@cat $(ECO_WORK)/registers.txt

@@ -3,6 +3,7 @@
 # Usage: eco_bench.sh SOURCE WORK [--design-runs] [PLUSARGS ...]
 # Each PLUSARGS is one run, such as "+test=late_release +seed=2".
 # --design-runs adds the runs that design.json lists for the bench.
+# ECO_EXTRA_SOURCES names more files to build with the bench, such as a trace.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -43,6 +44,9 @@ for file in $files; do
   sources+=("$source_root/$file")
 done
 sources+=("$source_root"/tb/macros/*.sv "$source_root/tb/cells/asap7_cells.sv")
+for file in ${ECO_EXTRA_SOURCES:-}; do
+  sources+=("$(realpath "$file")")
+done
 
 rm -rf "$work"
 mkdir -p "$work"
