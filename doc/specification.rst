@@ -425,3 +425,12 @@ first), the count read is discarded and repeated after the write retires,
 because that write sets the count that the read would otherwise overwrite.
 The hazard run of the late change releases packets with B = 1 as well as
 longer ones.
+
+The change is built as patches on the frozen sources and waits to be taken
+into the routed bank. In this bank no count read of a cell starts before the
+used map marks the cell, so with B = 1 the check itself waits. It neither
+reads nor drops while the write is in the input register, and it is taken
+again once the write has retired. Longer chains need no hold here, since
+their first cell is written before the last and a walk reaches the last cell
+several cycles after its write. The change, its hazard run and what it
+leaves open are given in the Assisi-IPW late change document.

@@ -26,7 +26,9 @@ module ipw_late_trace
   input logic count_write_grant,
   input link_word_t write_back_word,
   input logic count_free,
-  input logic start_taken
+  input logic start_taken,
+  input logic walk_read_grant,
+  input logic [BODY_INDEX_W-1:0] walk_index
 );
 
   string where;
@@ -71,6 +73,9 @@ module ipw_late_trace
     if (start_taken) begin
       $display("%s walk started", where);
     end
+    if (walk_read_grant) begin
+      $display("%s walk reads index 0x%02h", where, walk_index);
+    end
     if (rel_drop) begin
       $display("%s release dropped", where);
     end
@@ -100,5 +105,7 @@ bind ipw_bank ipw_late_trace u_late_trace (
   .count_write_grant(count_write_grant),
   .write_back_word(count_word),
   .count_free(count_free),
-  .start_taken(start_taken)
+  .start_taken(start_taken),
+  .walk_read_grant(walk_read_grant),
+  .walk_index(walk_index)
 );
