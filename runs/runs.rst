@@ -61,6 +61,7 @@ top-route-09, routed      0bc50bb   ipw_top  global    -47.4    -2,292   +10.0  
 bank-route-02             bdb1b67   ipw_bank routed    +14.75   0        +5.3     0         0     11,856     n/a
 bank-route-02, sign-off   6c0bf69   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
 top-route-09, stopped     0bc50bb   ipw_top  detailed  n/a      n/a      n/a      0         2,448 148,586    n/a
+late-change-01            58c471c   ipw_bank synthesis                                                       10,440
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -168,3 +169,7 @@ Bank-eco-02's sign-off was run a third time, on the RTL of ``e5ba59a``
 for its bench and the top's sign-off (levels) refuses a bank report older
 than that RTL: the same timing figures, 41.58 mW, the bench's throughput
 99.18%, 26 checks passed and the static drop open.
+
+Late-change-01 is the bank synthesized from a copy with the late change's
+patches (RTL patch of ``58c471c``), as ``bank-synth`` runs it. Its record is
+Late change 01, and the frozen RTL gives 10,495 cells the same way.

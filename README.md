@@ -115,7 +115,10 @@ What is open, each with its figure in `signoff/pending`:
   sign-off and `make handoff` (top-route-09 was stopped in detailed
   routing, 2,448 violations after the second pass, once the bank's tree
   had changed);
-* the late change (ECO), which follows closure.
+* the late change in the routed bank. Its RTL, bench and model patches
+  pass the hazard run and the bench (`make eco-hazard`, Assisi-IPW late
+  change), and the ECO that takes them into the routed bank follows
+  closure.
 
 ![routed top](runs/ipw_top_route.png)
 
@@ -243,9 +246,10 @@ machine.
 | `model/`, `tb/` | reference model, testbench, SRAM simulation models |
 | `sdc/` | constraints by level and mode |
 | `flow/` | ORFS configuration and hooks for each level; shared scan, clock tree, abstract, supply and ECO hooks |
-| `scripts/` | placement gate, floorplan and scan check, scan shift simulation, four-state simulation, coverage, flat timing, targets, stage stamps |
+| `scripts/` | placement gate, floorplan and scan check, scan shift simulation, four-state simulation, coverage, flat timing, targets, stage stamps, bench on a patched copy |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, integration notes, review table |
+| `doc/` | specification, interface, integration notes, review table, late change |
+| `eco/` | late change patches on the frozen RTL, bench and model, and a trace for its runs |
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | bad cases for the project's own checks, and planted faults |
 
