@@ -318,3 +318,4 @@ ci-early: bank-abstract top-synth
 include mk/verify.mk
 include mk/scripts.mk
 include mk/handoff.mk
+include mk/eco.mk
