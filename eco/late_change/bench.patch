@@ -65,10 +65,10 @@ index 67014c8..4007de0 100644
      function void released(ipw_copy copy, int cycle);
        ipw_packet packet;
 diff --git a/tb/ipw_tb.sv b/tb/ipw_tb.sv
-index c829dd6..8268f9f 100644
+index 45c414f..0562baf 100644
 --- a/tb/ipw_tb.sv
 +++ b/tb/ipw_tb.sv
-@@ -163,6 +163,9 @@ module ipw_tb;
+@@ -169,6 +169,9 @@ module ipw_tb;
      logic [10:0] chain;
      bit nobody;
      bit counted;
@@ -78,7 +78,7 @@ index c829dd6..8268f9f 100644
    } raw_release_t;
  
    class eg_walk;
-@@ -244,6 +247,7 @@ module ipw_tb;
+@@ -262,6 +265,7 @@ module ipw_tb;
    bit rel_lane_raw[2];
    bit rel_holding;
    int releases_taken;
@@ -86,15 +86,15 @@ index c829dd6..8268f9f 100644
    int first_release_tick;
  
    // egress
-@@ -405,6 +409,7 @@ module ipw_tb;
+@@ -423,6 +427,7 @@ module ipw_tb;
      in_holding = 0;
      qm_copies.delete();
      raw_releases.delete();
 +    raw_taken.delete();
      rel_holding = 0;
+     desc_held = 0;
      eg_manual.delete();
-     eg_outstanding.delete();
-@@ -751,11 +756,11 @@ module ipw_tb;
+@@ -851,11 +856,11 @@ module ipw_tb;
  
      // releases
      if (!rel_holding) begin
@@ -111,7 +111,7 @@ index c829dd6..8268f9f 100644
          rel_lane_raw[0] = 1;
          rel_lane_raw[1] = 0;
          rel_lane[0] = null;
-@@ -770,8 +775,8 @@ module ipw_tb;
+@@ -870,8 +875,8 @@ module ipw_tb;
          qm_rel_valid[lane] = rel_lane[lane] != null;
          if (rel_lane[lane] != null) begin
            qm_rel_head[lane*9 +: 9] = rel_lane[lane].head;
@@ -122,7 +122,7 @@ index c829dd6..8268f9f 100644
          end else begin
            qm_rel_head[lane*9 +: 9] = 9'(rng.next());
            qm_rel_chain[lane*11 +: 11] = 11'(rng.next());
-@@ -793,9 +798,10 @@ module ipw_tb;
+@@ -893,9 +898,10 @@ module ipw_tb;
      end
      if (rel_lane_raw[0]) begin
        if (raw_releases[0].counted) begin
@@ -134,7 +134,7 @@ index c829dd6..8268f9f 100644
        releases_taken++;
      end
      for (int lane = 0; lane < 2; lane++) begin
-@@ -831,6 +837,24 @@ module ipw_tb;
+@@ -931,6 +937,24 @@ module ipw_tb;
      release_entry.chain = chain;
      release_entry.nobody = nobody;
      release_entry.counted = !nobody;
@@ -159,7 +159,7 @@ index c829dd6..8268f9f 100644
      raw_releases.push_back(release_entry);
    endfunction
  
-@@ -2435,6 +2459,129 @@ module ipw_tb;
+@@ -2615,6 +2639,129 @@ module ipw_tb;
      finish_run($sformatf("%s, 4 rounds of count write-backs under reads", model_counts()));
    endtask
  
@@ -289,7 +289,7 @@ index c829dd6..8268f9f 100644
    initial begin
      started = 0;
      failed = 0;
-@@ -2464,6 +2611,7 @@ module ipw_tb;
+@@ -2644,6 +2791,7 @@ module ipw_tb;
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
        "count_wb": run_count_wb();
