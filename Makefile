@@ -305,7 +305,7 @@ ci:
 	  echo "ci: flow exit $$flow_status, function exit $$function_status"; \
 	  test $$flow_status -eq 0 -a $$function_status -eq 0
 
-ci-function: fourstate fourstate-bad coverage coverage-bad
+ci-function: fourstate fourstate-bad coverage coverage-bad eco-hazard eco-hazard-frozen eco-rtl-bad eco-hazard-frozen-bad
 	signoff run signoff/ipw_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top-function
 	signoff run signoff/ipw_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/bank-function
 
