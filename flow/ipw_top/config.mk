@@ -102,17 +102,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export IPW_FLOW_SDC = $(SDC_FILE)
 export IPW_FLOW_EXCEPTIONS = $(TOP_DIR)/flow_exceptions.sdc
-# The tree is built from SLVT buffers with clusters of up to 40 registers
-# within 80 um and a buffer every 100 um, and without a spacing rule on any
-# clock net. With the stock LVT list and clustering the registers were
-# clocked at 435 ps on average at SS before repair (470 after global
-# routing), through 12 levels of buffers; with these settings at 309 ps, with
-# 633 buffers in place of 1,481 (runs/top-route-10.rst). The 5% derate counts
-# that delay in full on every port path.
-export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-                  -distance_between_buffers 100 -sink_clustering_size 40 \
-                  -sink_clustering_max_diameter 80 -apply_ndr none
+# The tree is built from SLVT buffers with the builder's own clustering, and
+# without a spacing rule on any clock net. On top-route-09's placement the
+# registers were clocked at 380 ps on average at SS before repair (343 to
+# 409 ps), against 435 ps with the stock LVT buffers. Clusters of 40 within
+# 80 um and a buffer every 100 um took the mean to 309 ps but spread the
+# registers over 185 ps after the tree at top-route-11, and the banks set
+# the arrival in any case (runs/top-route-10.rst).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
 
 # Repair after the tree and after global routing works on every violating
 # endpoint. With 1,706 endpoints failing by up to 1.1 ns that took over 20

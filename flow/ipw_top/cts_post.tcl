@@ -165,9 +165,11 @@ while {[bank_pin_arrival] < $target - 12.0 && $added < 30} {
 # The trunk is the shortest path from the port to the spine's taps, and the
 # bank's own tree comes behind it. Where the banks' registers still come after
 # the top's, the top's trees wait for them behind delay buffers between the
-# clk port and the builder's roots. They stand 10 um apart along the row,
-# since a cluster of clock buffers at the clk entry gave the top's worst
-# drop at top-signoff-01.
+# clk port and the builder's roots. They stand 10 um apart along the spine
+# east of the trunk's root, where the port's wire enters the spine, since a
+# cluster of clock buffers at the clk entry gave the top's worst drop at
+# top-signoff-01, and the port's own wire must stay short (160 ps with the
+# chain at the builder's root, top-route-11's first tree).
 set roots {}
 foreach iterm [$port getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "bank_clk_root"} {
@@ -182,10 +184,10 @@ proc bank_lateness {} {
   return [expr {[bank_pin_arrival] + $bank_delay - [mean_clock_arrival clk slow]}]
 }
 proc add_tree_delay {} {
-  upvar tree_added tree_added tree_input tree_input roots roots port port block block buffer buffer x x y y dbu dbu
+  upvar tree_added tree_added tree_input tree_input roots roots port port block block buffer buffer port_x port_x spine_y spine_y dbu dbu
+  set x [expr {$port_x + ($tree_added + 1) * 10 * $dbu}]
   if {$tree_added == 0} {
-    lassign [[[lindex $roots 0] getInst] getLocation] x y
-    set delay_net [trunk_buffer tree_clk_delay0 $x $y $port]
+    set delay_net [trunk_buffer tree_clk_delay0 $x $spine_y $port]
     foreach iterm $roots {
       $iterm disconnect
       $iterm connect $delay_net
@@ -193,7 +195,7 @@ proc add_tree_delay {} {
     set tree_input [[$block findInst tree_clk_delay0] findITerm A]
   } else {
     set tree_input [buffer_ahead $tree_input tree_clk_delay$tree_added]
-    [$tree_input getInst] setLocation [expr {$x + $tree_added * 10 * $dbu}] $y
+    [$tree_input getInst] setLocation $x $spine_y
   }
   incr tree_added
 }
