@@ -428,30 +428,31 @@ Every register of the top and of the eight banks is clocked at one mean
 arrival, which is also the reference of every port budget. Port paths get no
 common-path credit, so the 5% derate takes 5% of that arrival on each side of
 a port register, and the arrival is kept as short as the banks allow. The
-budget at SS, from top-route-09's placement with the tree of top-route-10:
+budget at SS, from top-route-11:
 
 ================================ ============ =================================
 part                             SS           how it is set
 ================================ ============ =================================
-``clk`` port to the bank pins    220-235 ps   trunk of seven SLVT BUFx16f: port,
+``clk`` port to the bank pins    221 ps       trunk of seven SLVT BUFx16f: port,
                                               spine, one buffer a side, one tap
                                               a column
 bank pin to the bank's registers 148-260 ps,  the signed-off bank's own tree
                                  mid 193 ps   (its slow view)
-banks' registers, mean           about 415 ps sum of the two above
-top's tree alone                 309 ps mean  SLVT buffers, clusters of 40
-                                              within 80 um, a buffer every
-                                              100 um
-delay ahead of the top's trees   4 buffers    added until the top's mean is
-                                              within 12 ps of the banks'
-top's registers, mean            about 415 ps
+banks' registers, mean           about 414 ps sum of the two above
+top's registers                  350-429 ps,  SLVT buffers, the builder's own
+                                 mean 410 ps  clustering
+delay ahead of the top's trees   none         added only while the top's mean
+                                              is more than 12 ps before the
+                                              banks'
 ================================ ============ =================================
 
-The banks therefore set the arrival. The stock tree with LVT buffers put the
-top's registers at 435 ps before repair and about 470 ps after global
-routing, and the trunk of LVT BUFx12 reached the bank pins at 276 ps, so the
-banks' registers came at 470 ps. The derate then took about 24 ps a side,
-where it now takes about 21.
+The banks therefore set the arrival. With LVT buffers the top's tree put its
+registers at 435 ps before repair and about 470 ps after global routing, and
+the trunk of LVT BUFx12 reached the bank pins at 276 ps, so both levels came
+at about 470 ps, where the derate took about 24 ps a side; it now takes
+about 21. A tree of larger clusters reached 309 ps on its own but spread the
+registers over about 185 ps, which cost more than the derate saved
+(runs/top-route-10.rst).
 
 Late change
 -----------
