@@ -67,8 +67,9 @@ bank-final: bank-route
 # (the top rows between the head and link macros, where a clock leaf buffer
 # had dropped 7.7 mV against 3.5 mV) is gone since the tree splits the
 # SRAMs' clock leaf (flow/common/cts_post.tcl): with it, the ECO moved the
-# east buffer of the split out of the box, and detailed routing then stood
-# at 160 spacing violations on M1 and M2 for three passes.
+# east buffer of the split out of the box. Its detailed routing then stood at
+# 160 spacing violations on M1 and M2, which the clock nets' rules caused
+# with or without a change (the record ECO route 01).
 BANK_ECO_KEEPOUT =
 BANK_ECO_SETUP_MARGIN = 5
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ipw_bank/eco

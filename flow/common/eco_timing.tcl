@@ -121,13 +121,27 @@ foreach net $nets {
 }
 puts "eco_timing: [llength $nets] nets rerouted"
 global_route -end_incremental
-# With nothing changed the routed wires stand as they are. On bank-route-02
-# detailed routing, asked to check them all again, stood at 160 spacing
-# violations on M1 and M2 for three passes with no cell changed, where the
-# routed bank's own detailed routing had ended at none.
+
+# The router tapers a clock net with a non-default rule to the default rule
+# at its pins, but reading the routed net back it holds those pin wires to
+# the net's doubled spacing, against the rails beside them: 160 violations
+# on M1 and M2 at bank-route-02 with nothing changed. Nets that keep their
+# wires lose their rule while it runs and get it back after. With nothing
+# changed the routed wires stand as they are.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [lsearch -exact $nets $net] < 0} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
 if {[llength $nets] > 0} {
   detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+}
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
