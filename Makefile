@@ -329,3 +329,4 @@ ci-early: bank-abstract top-synth
 
 include mk/verify.mk
 include mk/scripts.mk
+include mk/eco_flow.mk
