@@ -320,3 +320,4 @@ include mk/verify.mk
 include mk/scripts.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/eco_flow.mk

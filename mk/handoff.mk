@@ -13,6 +13,7 @@ BANK_LATE_FLOW = $(BANK_FLOW) FLOW_VARIANT=$(notdir $(BANK_LATE_RESULTS)) \
 # databases that sign-off judges, and the folder is written anew.
 handoff:
 	$(MAKE) --no-print-directory bank-abstract $(FULL)
+	$(MAKE) --no-print-directory eco-late
 	$(MAKE) --no-print-directory bank-late-abstract
 	$(MAKE) --no-print-directory top-abstract $(FULL)
 	rm -rf $(HANDOFF)
