@@ -63,6 +63,9 @@ bank-route-02, sign-off   6c0bf69   ipw_bank signed    +10.8    0        +5.3   
 top-route-09, stopped     0bc50bb   ipw_top  detailed  n/a      n/a      n/a      0         2,448 148,586    n/a
 top-route-10              be4ba8f   ipw_top  placed    -135.7   -21,664  n/a      not run   n/a   148,586    38,368
 late-change-01            58c471c   ipw_bank synthesis                                                       10,440
+top-route-11              5ba5d20   ipw_top  placed    -60.2    -3,974   n/a      not run   n/a   148,586    38,316
+top-route-11a             e285044   ipw_top  tree      -121.4   n/a      n/a      n/a       n/a   148,586    n/a
+top-route-11b             134f983   ipw_top  tree      n/a      n/a      n/a      n/a       n/a   148,586    n/a
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
