@@ -58,10 +58,30 @@ so, with the commit.
   and with nothing to change, stood at 160 spacing violations on M1 and M2 in
   its detailed routing, where the routed bank's own had ended at none; the
   cause was not found. Since ``6c0bf69`` the ECO skips detailed routing when
-  no net changed, which passes such a bank through as routed;
+  no net changed, which passes such a bank through as routed. Found in
+  eco-route-01: the router holds the tapered pin wires of the tree's 72
+  rule-carrying nets to the rule's doubled spacing; the ECO takes the rules off
+  the nets that keep their wires while it routes (``699c14f``). While the rules
+  are off, a changed net may come within the default spacing of a clock wire;
 * the scheduler's copy of an offer queue's valid bits (``ipw_offer_ready``)
   repeats the queue's own valid-bit logic line for line; the queue could take
   its bits from an instance of the copy, driven by its delayed pop;
 * the stage stamps are written when ``make`` starts: a stage input edited
   while a run goes on makes the next ``make`` redo that stage (top-route-06's
   placement ran twice).
+* every one of the bank's 519 inputs carries a hold buffer at its pin, up to
+  178 ps at SS on ``wr_data``, because its SDC gives every input a minimum
+  delay of 0 ps from the registers' mean clock arrival. This is most of the
+  bank's side of the write broadcast. A positive minimum needs the top's
+  earliest launch against the bank's latest capture, which the top's tree
+  spread (350 to 429 ps at top-route-11) does not yet give with margin, so
+  the budget is left at 0;
+* the top's tree hook balances against the bank registers' middle arrival of
+  193 ps after the bank pin, where the routed bank's registers come at a mean
+  of 202.2 ps at SS, so the top's registers are about 9 ps early against them;
+* the bank's SDC keeps its 600 ps port budgets in shift mode, where the
+  period is 10 ns, and in the flow it gives ``scan_en`` a maximum input delay
+  of 0 ps, although its comment speaks of no input delay;
+* sign-off judges an output port's budget from the late arrival of the
+  clock at the reference pin, so an output's check moves with the tree's late
+  corner rather than its mean.
