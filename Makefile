@@ -268,15 +268,21 @@ FULL = BANK_VIEW_SOURCE=6_final
 LOGS = build/logs
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-bank signoff-top signoff-scripts top-abstract
+.PHONY: signoff signoff-bank signoff-late signoff-top signoff-scripts top-abstract
 
-signoff: signoff-bank signoff-top signoff-scripts
+signoff: signoff-bank signoff-late signoff-top signoff-scripts
 
 signoff-bank:
 	mkdir -p $(LOGS)
 	$(MAKE) --no-print-directory bank-abstract $(FULL) > $(LOGS)/bank_flow.log 2>&1
 	signoff run signoff/ipw_bank.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_bank.log 2>&1 || \
 	  { tail -40 $(LOGS)/signoff_bank.log; exit 1; }
+
+# The late change as an ECO on the bank as signed off
+signoff-late: signoff-bank
+	$(MAKE) --no-print-directory eco-late $(FULL) > $(LOGS)/late_flow.log 2>&1
+	signoff run signoff/ipw_bank_eco.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_late.log 2>&1 || \
+	  { tail -40 $(LOGS)/signoff_late.log; exit 1; }
 
 signoff-top: signoff-bank
 	$(MAKE) --no-print-directory top-eco $(FULL) > $(LOGS)/top_flow.log 2>&1
