@@ -10,7 +10,7 @@ LATE_RESULTS = $(BANK_WORK)/results/asap7/ipw_bank/late
 LATE_REPORTS = $(BANK_WORK)/reports/asap7/ipw_bank/late
 LATE_FLOW = $(BANK_FLOW) FLOW_VARIANT=late
 
-.PHONY: eco-late-synth eco-late eco-late-scan-sim eco-late-paths
+.PHONY: eco-late-synth eco-late eco-late-except eco-late-scan-sim eco-late-paths
 
 # The bank's own synthesis settings on the patched RTL. The file list is
 # expanded by the shell, since the copy may be made in this same make run.
@@ -46,6 +46,16 @@ eco-late: eco-late-synth
 	  $(LATE_FLOW) do-6_report do-gds && \
 	  echo "$$stamp" > $(LATE_RESULTS)/eco.stamp; \
 	fi
+
+# The cells that the ECO swept, as its log lists them, for the [frozen]
+# exceptions of signoff/ipw_bank_eco.toml. It locks every routed cell, so
+# none moves.
+LATE_LOG = $(BANK_WORK)/logs/asap7/ipw_bank/late/eco_late.log
+
+eco-late-except:
+	@sed -n 's/^eco_late: removed //p' $(LATE_LOG) | sort | \
+	  awk '{item = " \"" $$0 "\","; if (length(line item) > 76) {print " " line; line = ""} line = line item} \
+	    END {print " " line}'
 
 eco-late-scan-sim: eco-late
 	SCAN_SIM_DB=$(LATE_RESULTS)/6_final.odb SCAN_SIM_DIR=$(SCAN_SIM_WORK)/ipw_bank_late \

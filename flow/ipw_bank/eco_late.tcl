@@ -148,6 +148,69 @@ proc late_value {net} {
   return $late_values($net)
 }
 
+# Net supports
+# The registers, ports and macro outputs that a net's cone reads, a bit
+# each. Random values rarely excite a wide compare under an AND: the late
+# change's hit term needs a write of the last cell, the check and an
+# 11-bit chain match at once, and on the earlier run the drop, op_valid and
+# the lane queues kept their old cones because their values never differed.
+# A cone that reads other sources than before has changed, whatever its
+# values.
+set late_sources {}
+proc late_source {name} {
+  global late_sources
+  if {![dict exists $late_sources $name]} {
+    dict set late_sources $name [dict size $late_sources]
+  }
+  return [expr {1 << [dict get $late_sources $name]}]
+}
+
+proc late_support {net} {
+  global late_supports
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[info exists late_supports($net)]} {
+    return $late_supports($net)
+  }
+  set driver [late_driver $net]
+  if {$driver eq ""} {
+    set name open
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set name "port [$bterm getName]"
+      }
+    }
+    set late_supports($net) [late_source $name]
+    return $late_supports($net)
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set pin [[$driver getMTerm] getName]
+  if {[$master isBlock]} {
+    set late_supports($net) [late_source "macro [$inst getName] $pin"]
+  } elseif {[late_is_register $master]} {
+    set name [late_register_name [$inst getName]]
+    if {[dict exists $::late_unmatched $name]} {
+      set name unmatched
+    }
+    set late_supports($net) [late_source "register $name $pin"]
+  } else {
+    set support 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set support [expr {$support | [late_support [$iterm getNet]]}]
+      }
+    }
+    set late_supports($net) $support
+  }
+  return $late_supports($net)
+}
+
+proc late_key {net} {
+  list [late_value $net] [late_support $net]
+}
+
 # A value that is almost all ones or zeros tells too little to be trusted
 proc late_weak {value} {
   set ones [llength [regexp -all -inline 1 [format %llb $value]]]
@@ -177,7 +240,7 @@ proc late_clock_key {net} {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     return "cell [$gate getName]"
   }
-  return "gate [late_value [[$gate findITerm ENA] getNet]] [late_clock_key [[$gate findITerm CLK] getNet]]"
+  return "gate [late_key [[$gate findITerm ENA] getNet]] [late_clock_key [[$gate findITerm CLK] getNet]]"
 }
 
 # Endpoints by name
@@ -188,18 +251,18 @@ proc late_endpoints {block} {
     if {[late_is_register $master]} {
       set name [late_register_name [$inst getName]]
       dict set points [list register $name CLK] [late_clock_key [[$inst findITerm CLK] getNet]]
-      dict set points [list register $name D] [late_value [[$inst findITerm D] getNet]]
+      dict set points [list register $name D] [late_key [[$inst findITerm D] getNet]]
     } elseif {[$master isBlock]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
-          dict set points [list macro [$inst getName] [[$iterm getMTerm] getName]] [late_value [$iterm getNet]]
+          dict set points [list macro [$inst getName] [[$iterm getMTerm] getName]] [late_key [$iterm getNet]]
         }
       }
     }
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
-      dict set points [list port [$bterm getName]] [late_value [$bterm getNet]]
+      dict set points [list port [$bterm getName]] [late_key [$bterm getNet]]
     }
   }
   return $points
@@ -242,7 +305,7 @@ if {[llength $new_only] > 0 && [llength $routed_only] > 0} {
   foreach name $new_only {
     foreach twin $routed_only {
       set next [dict get $new_points [list register $name D]]
-      if {$next eq [dict get $routed_points [list register $twin D]] && ![late_weak $next]
+      if {$next eq [dict get $routed_points [list register $twin D]] && ![late_weak [lindex $next 0]]
           && [dict get $new_points [list register $name CLK]] eq [dict get $routed_points [list register $twin CLK]]} {
         dict set late_alias $name $twin
         set routed_only [lsearch -all -inline -not -exact $routed_only $twin]
@@ -252,33 +315,48 @@ if {[llength $new_only] > 0 && [llength $routed_only] > 0} {
     }
   }
   array unset late_values
+  array unset late_supports
 }
 set late_unmatched {}
 set routed_points [late_endpoints $block]
 set new_points [late_endpoints $new_block]
 
-# Routed nets by value
+# Routed nets by value and support
 set found {}
 foreach net [$block getNets] {
   set driver [late_driver $net]
   if {[$net getSigType] eq "SIGNAL" && $driver ne "" && ![late_is_buffer [[$driver getInst] getMaster]]} {
-    set value [late_value $net]
-    if {![dict exists $found $value] && ![late_weak $value]} {
-      dict set found $value $net
+    set key [late_key $net]
+    if {![dict exists $found $key] && ![late_weak [lindex $key 0]]} {
+      dict set found $key $net
     }
   }
 }
 
 # Changes
 # An endpoint whose value is weak on both sides counts as changed, so that
-# its cone is copied rather than trusted.
+# its cone is copied rather than trusted. A constant, with no support, is
+# exact and stays.
 set changed_points {}
-dict for {point value} $new_points {
-  if {![dict exists $routed_points $point] || [dict get $routed_points $point] ne $value
-      || ([lindex $point end] ne "CLK" && [late_weak $value])} {
+set support_only 0
+dict for {point key} $new_points {
+  if {[lindex $point end] eq "CLK"} {
+    if {![dict exists $routed_points $point] || [dict get $routed_points $point] ne $key} {
+      lappend changed_points $point
+    }
+    continue
+  }
+  lassign $key value support
+  if {![dict exists $routed_points $point] || [dict get $routed_points $point] ne $key
+      || ([late_weak $value] && $support != 0)} {
     lappend changed_points $point
+    if {[dict exists $routed_points $point] && [lindex [dict get $routed_points $point] 0] eq $value
+        && ![late_weak $value]} {
+      incr support_only
+    }
   }
 }
+puts "eco_late: [dict size $late_sources] sources, $support_only endpoints changed in support alone"
 set removed_registers {}
 dict for {name flop} $registers {
   if {![dict exists $new_points [list register $name D]]} {
@@ -294,6 +372,7 @@ set added {}
 set removed {}
 set touched {}
 set losing {}
+set rewired {}
 proc late_touch {net} {
   global touched
   if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
@@ -302,7 +381,8 @@ proc late_touch {net} {
 }
 
 proc late_connect {iterm net} {
-  global losing
+  global losing rewired
+  lappend rewired [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     late_touch $old
@@ -370,9 +450,9 @@ proc late_realize {net} {
   if {[info exists late_made($net)]} {
     return $late_made($net)
   }
-  set value [late_value $net]
-  if {[dict exists $found $value]} {
-    set late_made($net) [dict get $found $value]
+  set key [late_key $net]
+  if {[dict exists $found $key]} {
+    set late_made($net) [dict get $found $key]
     return $late_made($net)
   }
   foreach bterm [$net getBTerms] {
@@ -447,6 +527,7 @@ foreach point $changed_points {
     } else {
       late_touch [$port getNet]
       lappend losing [$port getNet]
+      lappend rewired [list port $name]
       $port disconnect
       $port connect $net
       late_touch $net
@@ -775,8 +856,62 @@ late_legalize
 
 # Timing of the change
 # Repair may touch only the new cells and the changed nets, so everything
-# else is held. New nets have no parasitics until they are routed, and the
-# margins stand in for their wires.
+# else is held.
+proc late_hold {} {
+  global block added touched held
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+}
+
+# Cells that repair added or resized are returned, and the new ones join the
+# change
+proc late_release {masters} {
+  global block added held
+  set changed {}
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    if {![dict exists $masters $inst]} {
+      lappend changed $inst
+      lappend added $inst
+    } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return $changed
+}
+
+proc late_masters {} {
+  global block
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc late_repair {buffering} {
+  set options {}
+  if {!$buffering} {
+    lappend options -skip_buffering
+  }
+  repair_timing -setup -setup_margin $::env(IPW_ECO_SETUP_MARGIN) \
+    -skip_gate_cloning -skip_buffer_removal -verbose {*}$options
+  repair_timing -hold -hold_margin $::env(IPW_ECO_HOLD_MARGIN) -verbose
+}
+
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     late_touch [$iterm getNet]
@@ -786,37 +921,246 @@ set ::clock_tree_built 1
 read_sdc $::env(IPW_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $source_dir/6_final.spef
-set present {}
-foreach inst [$block getInsts] {
-  dict set present $inst 1
-  if {[lsearch -exact $added $inst] < 0} {
-    $inst setDoNotTouch 1
-  }
-}
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $::env(IPW_ECO_SETUP_MARGIN) \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(IPW_ECO_HOLD_MARGIN) -verbose
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-  if {![dict exists $present $inst]} {
-    lappend added $inst
+
+# Hold repair on the change alone
+# The routed bank ends at +5.3 ps of hold on some 70 endpoints, below the
+# 10 ps margin, and repair may touch none of their cells. It still tries, and
+# on a changed net with held loads it stops with RSZ-3009 (the reset flop's
+# output, which copied gates now read too, and a scan input beside them). The
+# endpoints that no new cell and no rewired pin reaches are therefore false
+# paths for hold in this session.
+proc late_endpoint_key {inst pin} {
+  return "[$inst getName]/$pin"
+}
+
+proc late_reached {} {
+  global block added rewired
+  set ends {}
+  set nets {}
+  set starts {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach pin $rewired {
+    lassign $pin name term
+    if {$name eq "port"} {
+      dict set ends $term 1
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend starts [$inst findITerm $term]
+    }
+  }
+  set seen {}
+  while {[llength $nets] > 0 || [llength $starts] > 0} {
+    if {[llength $starts] > 0} {
+      set loads [list [lindex $starts end]]
+      set starts [lrange $starts 0 end-1]
+    } else {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      set loads [$net getITerms]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          dict set ends [$bterm getName] 1
+        }
+      }
+    }
+    foreach iterm $loads {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[late_is_register $master] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        dict set ends [late_endpoint_key $inst [[$iterm getMTerm] getName]] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+set reached [late_reached]
+set hold_left {}
+set hold_kept 0
+foreach pin [sta::endpoints] {
+  if {[get_property $pin slack_min] >= $::env(IPW_ECO_HOLD_MARGIN)} {
+    continue
+  }
+  if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL" && $iterm ne ""} {
+    set key [late_endpoint_key [$iterm getInst] [[$iterm getMTerm] getName]]
+  } else {
+    set key [get_full_name $pin]
+  }
+  if {[dict exists $reached $key]} {
+    incr hold_kept
+  } else {
+    lappend hold_left $pin
   }
 }
-foreach net $held {
-  $net setDoNotTouch 0
+puts "eco_late: [dict size $reached] endpoints reached by the change, $hold_kept of them below the hold margin, [llength $hold_left] others left out of hold repair"
+if {[llength $hold_left] > 0} {
+  set_false_path -hold -to $hold_left
+}
+
+unset_dont_use [get_lib_cells */HB*]
+
+# New nets have no parasitics until they are routed, so this first repair
+# only sizes, and the margins stand in for their wires.
+late_hold
+set masters [late_masters]
+late_repair 0
+late_release $masters
+late_legalize
+check_placement
+
+# Routing of the changed nets
+# The router reads a routed clock net's pin wires, tapered to the default
+# rule, at the net's doubled spacing (as in eco_timing.tcl), so nets that keep
+# their wires lose their rule while it runs.
+proc late_route {nets report} {
+  global block
+  set rerouted {}
+  foreach net $nets {
+    if {[$net isSpecial] || [lsearch -exact $rerouted $net] >= 0} {
+      continue
+    }
+    lappend rerouted $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_late: [llength $rerouted] nets rerouted"
+  global_route -end_incremental
+  if {[llength $rerouted] == 0} {
+    return
+  }
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [lsearch -exact $rerouted $net] < 0} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $report
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    late_touch [$iterm getNet]
+  }
+}
+late_route $touched $::env(REPORTS_DIR)/eco_late_drc.rpt
+
+# Timing of the change, routed
+# Repair before routing sees no wire on a new net. On the rebuilt bank the
+# copied cones' loads on op_index[2] and on the count read cost the walk
+# buffer's clock-gate enables 50 ps once routed (-35.9 ps at SS). The bank is
+# extracted as the final report does it, and timing is read again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_late.spef
+file delete $::env(DESIGN_NAME).totCap
+read_spef $::env(RESULTS_DIR)/eco_late.spef
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+
+# Routed nets that the change loads
+# Repair cannot buffer them on the routed bank: it builds its trees from the
+# router's routes, which still end at the pins a net had before (RSZ-0074,
+# "found route to 3 pins, expected 4" on u_count/_0180_). So where a routed
+# driver has less than 40 ps of setup slack, its new loads move behind a
+# buffer of their own at the driver, and the routed net keeps its old load.
+# The 40 ps covers the 10 to 20 ps that a buffer adds to the new paths.
+set isolated {}
+set isolated_nets {}
+foreach net $touched {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [late_driver $net]
+  if {$driver eq "" || [lsearch -exact $added [$driver getInst]] >= 0} {
+    continue
+  }
+  set loads {}
+  set routed_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[lsearch -exact $added [$iterm getInst]] >= 0} {
+      lappend loads $iterm
+    } else {
+      incr routed_loads
+    }
+  }
+  if {[llength $loads] == 0 || ($routed_loads == 0 && [llength [$net getBTerms]] == 0)} {
+    continue
+  }
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {[llength $pin] != 1 || [get_property $pin slack_max] >= 40} {
+    continue
+  }
+  set buffer [late_inst BUFx2_ASAP7_75t_L [[$driver getInst] getName]]
+  set output [late_net [$net getName]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  late_touch $output
+  lappend isolated $buffer
+  lappend isolated_nets $net $output
+  puts "eco_late: [llength $loads] new loads of [$net getName] behind [$buffer getName]"
 }
 late_legalize
 check_placement
+
+# Sizing only, as before routing
+late_hold
+set masters [late_masters]
+late_repair 0
+set changed [concat $isolated [late_release $masters]]
+late_legalize
+check_placement
+set nets $isolated_nets
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      late_touch $net
+      lappend nets $net
+    }
+  }
+}
+puts "eco_late: [llength $changed] cells added or resized after routing"
+late_route $nets $::env(REPORTS_DIR)/eco_late_drc_2.rpt
 
 puts "eco_late: [llength $added] cells added, [llength $removed] removed"
 foreach inst $added {
@@ -826,42 +1170,6 @@ foreach name $removed {
   puts "eco_late: removed $name"
 }
 
-# Routing of the changed nets
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    late_touch [$iterm getNet]
-  }
-}
-set rerouted 0
-foreach net $touched {
-  if {[$net isSpecial]} {
-    continue
-  }
-  incr rerouted
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco_late: $rerouted nets rerouted"
-global_route -end_incremental
-
-# The router reads a routed clock net's pin wires, tapered to the default
-# rule, at the net's doubled spacing (as in eco_timing.tcl), so nets that keep
-# their wires lose their rule while it runs.
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [lsearch -exact $touched $net] < 0} {
-    lappend rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/eco_late_drc.rpt
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
