@@ -66,6 +66,11 @@ late-change-01            58c471c   ipw_bank synthesis                          
 top-route-11              5ba5d20   ipw_top  placed    -60.2    -3,974   n/a      not run   n/a   148,586    38,316
 top-route-11a             e285044   ipw_top  tree      -121.4   n/a      n/a      n/a       n/a   148,586    n/a
 top-route-11b             134f983   ipw_top  tree      n/a      n/a      n/a      n/a       n/a   148,586    n/a
+bank-route-03, sign-off   f0b39ee   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
+top-route-12              f0b39ee   ipw_top  placed    -62.9    -3,776   n/a      not run   n/a   148,586    45,167
+top-route-12              f0b39ee   ipw_top  global    -90.9    -730     +6.9     0         n/a   148,586    50,006
+top-route-12, routed      f0b39ee   ipw_top  routed    -75.5    -3,018   -15.1    0         0     148,586    50,006
+closing-01, sign-off      f0b39ee   ipw_top  signed    -89.8    -2,813   -7.8     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
