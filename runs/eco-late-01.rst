@@ -63,3 +63,11 @@ The time limit was reached, so the following did not run:
 * the layout picture
 
 Hold in the flow's final report was not read either.
+
+Sign-off
+--------
+
+After this record was first written, ``signoff run signoff/ipw_bank_eco.toml
+-j 4 --record`` ran on the kept database: ``SIGNOFF PASS ipw_bank_eco: 29
+passed``, setup +10.4 ps, hold +6.5 ps, 41.44 mW. The count path report and
+the scan shift through the ECO bank were still not run.
