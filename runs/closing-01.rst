@@ -64,7 +64,7 @@ left open. Open items, with figures, are in the pending list: setup
 -89.8 ps at SS on 130 endpoints, output setup -22.3 ps, hold -7.8 ps at FF
 on 21 endpoints, drop 2.17% VSS and 2.30% VDD against 2.0%, clock slew
 122 ps at TT on two registers, and slew and capacitance on 480 pins. The
-top's four scan chains and 20 in all shifted through (``make scan-sim-top``
+20 scan chains in the top's database shifted through (``make scan-sim-top``
 on the base database). DRC and LVS passed.
 
 Late change

@@ -44,11 +44,10 @@ weaknesses are listed in `doc/weaknesses.rst` and the history of runs in
 
 ## Test
 
-The test command is `bash .ci/run`, which calls `make ci` (about 13 minutes
-on the 15-core machine alone, 17 minutes beside two flow runs; passed on
-commit `e26aede` in a clean clone with an empty HOME, 16 minutes on an
-idle machine; the commits after it change the README and the top's
-layout picture only). It
+The test command is `bash .ci/run`, which calls `make ci`. It passed on
+commit `a87c120` in a clean clone with an empty HOME (23 minutes beside a
+flow run). The commits after it change the late change's ECO targets and
+script, records and documents, and CI has not run on them. It
 runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
@@ -64,7 +63,8 @@ runs, with eight flow threads:
 ## Full build
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the bank's
-ECO included, runs `signoff run --record` on the bank and on the top, and
+ECO and the late change's ECO included, runs `signoff run --record` on the
+bank, the late bank and the top, and
 then the project's own scripts: the scan shift simulation on both routed
 levels, the four-state simulation, flat timing across both levels in `sta`
 (`make flat-timing`, SS and FF in both modes) and the targets that the
