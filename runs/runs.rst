@@ -71,6 +71,7 @@ top-route-12              f0b39ee   ipw_top  placed    -62.9    -3,776   n/a    
 top-route-12              f0b39ee   ipw_top  global    -90.9    -730     +6.9     0         n/a   148,586    50,006
 top-route-12, routed      f0b39ee   ipw_top  routed    -75.5    -3,018   -15.1    0         0     148,586    50,006
 closing-01, sign-off      f0b39ee   ipw_top  signed    -89.8    -2,813   -7.8     0         0     148,586    see text
+eco-late-01, sign-off     27dafc2   ipw_bank signed    +10.4    0        +6.5     0         0     11,856     see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
