@@ -50,8 +50,25 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Global routing gets the level's own layers where it has them. The top's
+# banks are obstructed up to M6, so with M7 as the top layer there would be
+# no track over them, and the top's ECO at closing-01 stopped with GRT-0116
+# in its incremental global route; its flow routes globally with M8 as a
+# dummy top layer (flow/ipw_top/grt_layers.tcl).
+if {[env_var_or_empty IPW_GRT_LAYERS_TCL] ne ""} {
+  source $::env(IPW_GRT_LAYERS_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 global_route -start_incremental
+
+# Slew and capacitance against the extracted parasitics, where asked
+# (IPW_ECO_REPAIR_DESIGN, a margin in percent): the top's sign-off at
+# closing-01 found slews up to 0.40 ns against 0.32 on 480 pins that the
+# flow's estimate had passed.
+if {[env_var_or_empty IPW_ECO_REPAIR_DESIGN] ne ""} {
+  repair_design -slew_margin $::env(IPW_ECO_REPAIR_DESIGN) -cap_margin $::env(IPW_ECO_REPAIR_DESIGN) -verbose
+}
 
 # Sizing, threshold and pin swaps only, so that no new cell needs a place. The
 # margin keeps the miss from coming back once the nets are extracted again.
@@ -136,6 +153,7 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[llength $nets] > 0} {
   detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt

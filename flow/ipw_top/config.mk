@@ -119,12 +119,22 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # 65 ps.
 export TNS_END_PERCENT = 100
 
+# Slew and capacitance margins for repair_design. At closing-01 sign-off read
+# slews up to 0.40 ns against 0.32 ns on 480 pins at SS (offer flags and the
+# rewrite table), and 26.7 fF against 23.0 fF on two gates, where the flow's
+# estimates had passed them; the ECO stage repairs what is left against the
+# extracted parasitics.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
+export IPW_ECO_REPAIR_DESIGN = 10
+
 # Routing layers
 # M8 and M9 carry only the supply mesh. Global routing needs M8 as a dummy
 # top layer to see M7 over the banks.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
+export IPW_GRT_LAYERS_TCL = $(TOP_DIR)/grt_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route.tcl
 
 # Final report

@@ -271,6 +271,149 @@ global_connect
 set_dont_touch [get_cells [lmap inst $kept {$inst getName}]]
 set_dont_touch [get_nets [list [$flop_output getName] [$clock_net getName]]]
 
+# Reset into the divider
+# rst_n is budgeted from the core's mean clock arrival, but the divider's flop
+# is clocked from the port about 220 ps ahead of that mean, so its reset has
+# the least time of any rst_n load. At closing-01 it reached the flop through
+# the reset's whole buffer tree (about 275 ps) and missed by 89.8 ps at SS,
+# the top's worst path. The divider's data gate now takes rst_n on a branch
+# of its own: one buffer beside the divider, on the port's net, with the
+# inversions of the old path kept. The old branch's buffers stay for the
+# other loads.
+proc ipw_reset_parity {iterm port_net} {
+  set inversions 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[$net getId] == [$port_net getId]} {
+      return $inversions
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return -1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return -1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return -1
+}
+set reset_port_net [[$block findBTerm rst_n] getNet]
+set gate ""
+set net [[$flop findITerm D] getNet]
+while {$gate eq ""} {
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "cts_post.tcl: the divider flop's D has no driver"
+  }
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  } else {
+    set gate $driver
+  }
+}
+set reset_pin ""
+foreach iterm [$gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    set parity [ipw_reset_parity $iterm $reset_port_net]
+    if {$parity >= 0} {
+      set reset_pin $iterm
+      break
+    }
+  }
+}
+if {$reset_pin eq ""} {
+  error "cts_post.tcl: no input of the divider's gate [$gate getName] comes from rst_n through buffers and inverters only"
+}
+set reset_master [expr {$parity % 2 ? "INVx4_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+set reset_buffer [odb::dbInst_create $block [$db findMaster $reset_master] divider_reset_buf]
+set reset_net [odb::dbNet_create $block divider_reset_net]
+[$reset_buffer findITerm A] connect $reset_port_net
+[$reset_buffer findITerm Y] connect $reset_net
+$reset_pin disconnect
+$reset_pin connect $reset_net
+lassign [$gate getLocation] x y
+$reset_buffer setLocation $x $y
+$reset_buffer setPlacementStatus PLACED
+legalize
+puts [format "cts_post.tcl: the divider's gate %s/%s takes rst_n through %s (%d inversions on the old branch)" \
+  [$gate getName] [[$reset_pin getMTerm] getName] $reset_master $parity]
+
+# Long clock leaves
+# A leaf of the builder's whose sinks stand more than 40 um from its buffer
+# gets a second buffer of the leaf's type at the middle of the far sinks, on
+# the leaf's input net. At closing-01 two port registers of the release
+# router were clocked with 122 ps of slew at TT, against 60 ps.
+proc ipw_split_long_leaves {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] ok x0 y0
+    set far {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || [$sink isBlock] || [regexp {^(BUF|INV)} [[$sink getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set xs [lmap pin $far {lindex $pin 0}]
+    set ys [lmap pin $far {lindex $pin 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set name [$inst getName]_far
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach pin $far {
+      [lindex $pin 2] disconnect
+      [lindex $pin 2] connect $far_net
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_post.tcl: clock leaf %s reached %d sinks beyond %.0f um; %s at %.1f %.1f um" \
+      [$inst getName] [llength $far] $reach_um $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr split
+  }
+  puts "cts_post.tcl: $split long clock leaves split"
+  return $split
+}
+if {[ipw_split_long_leaves 40] > 0} {
+  legalize
+}
+global_connect
+
 # The scan enable is timed free in the flow (the top's SDC), so placement's
 # repair has built its tree.
 puts "cts_post.tcl: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins from its port"

@@ -74,8 +74,8 @@ set mesh_offset 1.0
 
 # Bumps
 # Each rail has a bump every 40 um in both directions. The M8 and M9 pairs
-# repeat at a quarter of that, so a bump lands on every fourth M9 strap of
-# its net. With the banks at 33 mW each, PDNSim gives a worst static drop of
+# repeat at a sixth of that, so a bump lands on every sixth M9 strap of its
+# net. With the banks at 33 mW each, PDNSim gives a worst static drop of
 # 1.8% against the 2% budget, and 2.3% for 50 um bumps on a grid half as
 # dense.
 set bump_pitch 40.0

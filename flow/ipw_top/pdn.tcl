@@ -11,9 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M5 and M6 keep a 10.8 um pitch, twice the bank's, because every M6 strap in
 # the spine takes tracks from the buses. M7 is 0.544 um wide at 10.8 um, over
-# the banks too. M8 and M9 carry no signals, so they are 2 um wide at a
-# quarter of the bump pitch. The cut pitches keep the V6, V7 and V8 arrays at
-# the deck's spacing, which pdngen's default breaks.
+# the banks too. M8 and M9 carry no signals. They are 2 um wide, the deck's
+# widest (M8.W.5, M9.W.5), at a sixth of the bump pitch, which leaves
+# 1.33 um between the rails against the 1 um that wide straps need (M8.S.8,
+# M9.S.8). At a quarter of the bump pitch the top dropped 2.30% at
+# closing-01, at the west banks' pins, against 2.0%. The cut pitches keep the
+# V6, V7 and V8 arrays at the deck's spacing, which pdngen's default breaks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -21,10 +24,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_gap \
   -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$bump_pitch / 8 - 2.0}] \
-  -pitch [expr {$bump_pitch / 4}] -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 8 - 2.0}] \
-  -pitch [expr {$bump_pitch / 4}] -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing [expr {$bump_pitch / 12 - 2.0}] \
+  -pitch [expr {$bump_pitch / 6}] -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 12 - 2.0}] \
+  -pitch [expr {$bump_pitch / 6}] -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
