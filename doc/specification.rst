@@ -229,12 +229,21 @@ The north row (``u_bank_0`` to ``u_bank_3``, west to east) is placed R0 and
 the south row (``u_bank_4`` to ``u_bank_7``, east to west) MX, so every bank's
 pins face the spine and the walk ring runs between neighbours.
 
-The top's logic is placed without regions but one. Held in the west column,
+The top's logic is placed mostly without regions. Held in the west column,
 the ingress pipeline stretched the scheduler's one-cycle loop through all
 eight offer queues, and the rewrite table stretched the AXI4-Lite table read,
 to -1,077 and -1,178 ps, against -319 ps with no region.
 
-The one region is a fence of 48.4 x 8.1 um for the AXI4-Lite logic at the
+Three regions remain. The descriptor output stage stands in an inclusive
+region at the spine's north edge under the queue manager's descriptor pins.
+The scheduler and the sixteen offer queues stand in an inclusive region of
+the spine's west half (x 69 to 244 um), between the ingress and the
+descriptor queue. Without it, placement spread the scheduler from x 22 to
+422 um and gathered the offer queues at x 390 to 460 um, and the worst path
+from the ingress head fields crossed the spine four times (top-route-13's
+first placement, -75.6 ps with ideal clocks).
+
+The third region is a fence of 48.4 x 8.1 um for the AXI4-Lite logic at the
 south side of the spine's centre, above the AXI4-Lite pins, which straddle
 ``clk`` and ``rst_n`` at the middle of the south edge. The clock divider
 stands just north of it, beside the ``clk`` entry. Without them, global
@@ -243,7 +252,19 @@ buffers out over the south banks' edge into the die's south-west corner, and
 ``clk_axi`` reached its registers 600 ps after ``clk`` (runs/top-route-04.rst).
 The tree step clocks the divider from the ``clk`` port through a buffer of
 its own and delays ``clk_axi`` until its registers' mean arrival is within
-12 ps of ``clk``'s at SS.
+12 ps of ``clk``'s at SS. The divider's flop is therefore clocked about
+220 ps ahead of the core's mean arrival, from which the ``rst_n`` budget
+counts, so its reset gate takes ``rst_n`` through a buffer of its own beside
+it. Through the reset's buffer tree that path missed by 89.8 ps at SS at
+closing-01.
+
+The top's supply grid runs from the rails on M1 and M2 through M5 and M6
+straps at 10.8 um to M7 pairs at 10.8 um, which also reach the banks' M6
+supply pins, and to M8 and M9 pairs of 2 um straps. Each rail has a bump
+every 40 um in both directions on its M9 straps. The M8 and M9 pairs repeat
+every 6.67 um, a sixth of the bump pitch, since at a quarter the top dropped
+2.30% at the west banks' pins at closing-01 against its 2.0% share, and 2 um
+is the widest strap that the rules allow.
 
 RTL freeze
 ~~~~~~~~~~
