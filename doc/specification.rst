@@ -232,18 +232,16 @@ pins face the spine and the walk ring runs between neighbours.
 The top's logic is placed mostly without regions. Held in the west column,
 the ingress pipeline stretched the scheduler's one-cycle loop through all
 eight offer queues, and the rewrite table stretched the AXI4-Lite table read,
-to -1,077 and -1,178 ps, against -319 ps with no region.
+to -1,077 and -1,178 ps, against -319 ps with no region. The scheduler and
+the offer queues are left to placement, which spreads the scheduler over
+about 400 um of the spine (top-route-13). An inclusive region for them in
+the spine's west half stopped timing-driven global placement inside OpenSTA
+at its 40% and 50% passes and made it diverge at 60%, so it was dropped.
 
-Three regions remain. The descriptor output stage stands in an inclusive
+Two regions remain. The descriptor output stage stands in an inclusive
 region at the spine's north edge under the queue manager's descriptor pins.
-The scheduler and the sixteen offer queues stand in an inclusive region of
-the spine's west half (x 69 to 244 um), between the ingress and the
-descriptor queue. Without it, placement spread the scheduler from x 22 to
-422 um and gathered the offer queues at x 390 to 460 um, and the worst path
-from the ingress head fields crossed the spine four times (top-route-13's
-first placement, -75.6 ps with ideal clocks).
 
-The third region is a fence of 48.4 x 8.1 um for the AXI4-Lite logic at the
+The other is a fence of 48.4 x 8.1 um for the AXI4-Lite logic at the
 south side of the spine's centre, above the AXI4-Lite pins, which straddle
 ``clk`` and ``rst_n`` at the middle of the south edge. The clock divider
 stands just north of it, beside the ``clk`` entry. Without them, global

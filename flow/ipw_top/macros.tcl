@@ -122,35 +122,3 @@ if {$members < 100} {
 }
 puts [format "Descriptor output region: %d cells in %.1f x %.2f um at %.3f %.3f" \
   $members $desc_width $desc_height $desc_x0 $desc_y0]
-
-# Scheduler region
-# The scheduler decides from the ingress head fields in the west column and
-# pops the offer queues in the same cycle. Left to global placement its cells
-# spread from x 22 to 422 um and the offer queues gathered at x 390 to 460 um,
-# so the worst path on top-route-13's placement crossed the spine four times
-# (head_fields to turn_mask, -75.6 ps with ideal clocks, about 440 ps of it
-# in wire). The scheduler and the sixteen offer queues are held in an
-# inclusive region of the spine's west half, between the ingress and the
-# descriptor queue. It ends at the AXI4-Lite fence and below the descriptor
-# output region, since regions must not overlap.
-set schedule_x0 [down_to 70.0 $x_grid]
-set schedule_width [expr {$fence_x0 - $schedule_x0}]
-set schedule_height [expr {$desc_y0 - $spine_y}]
-set region [odb::dbRegion_create $block schedule_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($schedule_x0 * $dbu)}] [expr {round($spine_y * $dbu)}] \
-  [expr {round($fence_x0 * $dbu)}] [expr {round($desc_y0 * $dbu)}]
-set group [odb::dbGroup_create $region schedule_group]
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_schedule/* $name] || [string match g_offer* $name]} {
-    $group addInst $inst
-    incr members
-  }
-}
-if {$members < 1000} {
-  error "macros.tcl: only $members cells for the scheduler region"
-}
-puts [format "Scheduler region: %d cells in %.1f x %.2f um at %.3f %.3f" \
-  $members $schedule_width $schedule_height $schedule_x0 $spine_y]
