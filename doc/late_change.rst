@@ -5,9 +5,10 @@ The late change makes a bank's count unit wait for the write of a chain's
 last body cell when a release reaches the chain while that write is still
 in the bank's write input register. It is kept as patches on the frozen RTL,
 bench and model, so that the signed-off databases can still be rebuilt, and
-it has not been taken into the routed bank yet. The section Late change of
-the Assisi-IPW specification states what the change must do, and this
-document gives the change as built, its hazard run and what was not checked.
+it has been taken into the routed bank as an ECO, which is signed off. The
+section Late change of the Assisi-IPW specification states what the change
+must do, and this document gives the change as built, its ECO on the routed
+bank, its hazard run and what was not checked.
 
 The hazard
 ----------
@@ -91,6 +92,64 @@ The last two paths have the same logic in both netlists, and their change is
 synthesis noise. Between two syntheses an unchanged path moved by up to
 21 ps.
 
+ECO results
+-----------
+
+The change is taken as an ECO on the routed bank after the bank's timing
+ECO (``make eco-late``). The patched RTL is synthesized with the bank's own
+settings, and every register, macro input and output whose cone differs in
+value or in the registers and ports it reads gets the new cone. Every routed
+cell is locked, and the gates of the old cones are removed once nothing
+reads them. 255 endpoints changed, 36 of them only in the registers and
+ports that they read, and 25 clock gates of the count unit and its lane
+queues take new enables. The change adds no flop and no clock gate, and the
+outline and pins stay as they are.
+
+============================== ======= =========
+unit                           added   removed
+============================== ======= =========
+count unit (``u_count``)       46      20
+lane 0 queue                   62      63
+lane 1 queue                   62      63
+link port (``u_link_port``)    10      10
+write unit (``u_write``)       2       5
+total                          182     161
+============================== ======= =========
+
+The added cells include four buffers that keep the new loads off the count
+read path (``u_count/_0180_`` and ``op_index[2:0]``) and two tie cells. The
+161 removed cells are the ``[frozen]`` exceptions of the late bank's
+sign-off configuration (``signoff/ipw_bank_eco.toml``), as ``make
+eco-late-except`` prints them from the ECO's log. At four threads the ECO
+repeats to the last digit printed.
+
+The count write-back register is ``u_count/count_write``. After the change
+its worst setup path no longer runs through the link port into the walk
+buffer's clock gate, but through the new cones into the enable of a lane 0
+queue store's clock gate. Its worst hold path is the scan link into
+``u_count/rel_drop`` in both databases, because the flow's constraints leave
+``scan_en`` free.
+
+====================================== ================ =============
+figure                                 signed-off bank  late change
+====================================== ================ =============
+count write-back, setup at SS          +232.5 ps        +198.3 ps
+count write-back, hold at FF           +42.6 ps         +51.7 ps
+flow's final report, setup at SS       +9.38 ps         +9.05 ps
+flow's final report, hold at FF        +5.33 ps         +5.40 ps
+sign-off, setup                        +10.8 ps         +10.4 ps
+sign-off, hold                         +5.3 ps          +6.5 ps
+sign-off, power                        41.43 mW         41.44 mW
+====================================== ================ =============
+
+The late bank gives SIGNOFF PASS with 29 checks. The frozen check finds 182
+cells added and 161 removed, none moved or resized, and the equivalence
+checks prove the routed bank equal to the patched netlist and to the patched
+RTL with ``scan_en`` low. The static drop stays at 0.44%. Scan shift passes through
+both chains of the late bank (1033 and 1032 flops, as in the signed-off
+bank), and its LEF and three Liberty views are written, the LEF equal to the
+signed-off bank's. The run is recorded in ECO late 02.
+
 Hazard run
 ----------
 
@@ -149,17 +208,19 @@ tick  frozen RTL                                 patched RTL
 4755  ``BENCH FAIL FREE[6] reads 0x004000ff``
 ===== ========================================== ================================
 
-Not checked
------------
+What was not checked
+--------------------
 
-* The ECO on the routed bank, with the timing of the lane queues' pop and
-  of the count unit's clock gates after placement and routing, and
-  sign-off. The figures above come from the synthesized netlist without
-  placement, clock tree or wires.
+* The count write-back path and the bank's other paths through the top in
+  flat timing with the late bank. Not yet run.
+* The top's sign-off on the late bank's views. Not yet run, and the top
+  still takes the signed-off bank's views.
 * The hazard run through the sign-off command. The bench already has the
   twelve runs that sign-off allows, so coverage and mutants do not see the
   new compare.
 * Releases that reach the bank before the last write enters the input
   register. They stay out of what the bank can see, and both designs drop
   them.
-* Gate-level simulation of the patched bank.
+* The hazard run at gate level. Sign-off's gate simulation runs the bench's
+  own tests on the late bank's netlists, and none of them brings a check
+  into the cycle of its chain's last write.
