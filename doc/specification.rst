@@ -490,8 +490,8 @@ because that write sets the count that the read would otherwise overwrite.
 The hazard run of the late change releases packets with B = 1 as well as
 longer ones.
 
-The change is built as patches on the frozen sources and waits to be taken
-into the routed bank. In this bank no count read of a cell starts before the
+The change is built as patches on the frozen sources and taken into the
+routed bank as an ECO, with its own sign-off configuration. In this bank no count read of a cell starts before the
 used map marks the cell, so with B = 1 the check itself waits. It neither
 reads nor drops while the write is in the input register, and it is taken
 again once the write has retired. Longer chains need no hold here, since
