@@ -235,6 +235,9 @@ top-final: top-route
 # extracted parasitics at both corners, then the stock final report and GDS.
 TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_MARGIN = 10
+# The nets of cells within this many um of a changed cell are routed again
+# too, so that detailed routing finds pin access (DRT-1231 at top-route-13).
+TOP_ECO_NEIGHBOUR_UM = 1.0
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/eco
 
 # The top as signed off and handed off: the routed top after its ECO
@@ -242,7 +245,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco IPW_ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM),$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
 
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v

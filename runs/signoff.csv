@@ -12,6 +12,19 @@ ipw_bank,setup_slack_ns,0.010765
 ipw_bank,synth_cells,10491
 ipw_bank,timed_endpoints,10103
 ipw_bank,wire_length_um,140502
+ipw_bank_eco,bench_throughput_pct,99.18
+ipw_bank_eco,cell_area_um2,1764.05
+ipw_bank_eco,core_area_um2,11855.9
+ipw_bank_eco,die_area_um2,12331
+ipw_bank_eco,excepted_endpoints,0
+ipw_bank_eco,exceptions,3
+ipw_bank_eco,hold_slack_ns,0.006533
+ipw_bank_eco,period_ns,0.941
+ipw_bank_eco,power_mw,41.4414
+ipw_bank_eco,setup_slack_ns,0.010426
+ipw_bank_eco,synth_cells,10436
+ipw_bank_eco,timed_endpoints,10103
+ipw_bank_eco,wire_length_um,142888
 ipw_top,bench_read_latency_cycles,6
 ipw_top,bench_throughput_pct,99.18
 ipw_top,cell_area_um2,6717.17
@@ -27,16 +40,3 @@ ipw_top,setup_slack_ns,-0.051126
 ipw_top,synth_cells,36512
 ipw_top,timed_endpoints,42741
 ipw_top,wire_length_um,937023
-ipw_bank_eco,bench_throughput_pct,99.18
-ipw_bank_eco,cell_area_um2,1764.05
-ipw_bank_eco,core_area_um2,11855.9
-ipw_bank_eco,die_area_um2,12331
-ipw_bank_eco,excepted_endpoints,0
-ipw_bank_eco,exceptions,3
-ipw_bank_eco,hold_slack_ns,0.006533
-ipw_bank_eco,period_ns,0.941
-ipw_bank_eco,power_mw,41.4414
-ipw_bank_eco,setup_slack_ns,0.010426
-ipw_bank_eco,synth_cells,10436
-ipw_bank_eco,timed_endpoints,10103
-ipw_bank_eco,wire_length_um,142888

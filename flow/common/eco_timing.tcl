@@ -130,6 +130,55 @@ foreach inst $changed {
     }
   }
 }
+
+# Neighbours' nets too, where asked (IPW_ECO_NEIGHBOUR_UM): the top's ECO at
+# top-route-13 stopped in its third detailed routing pass with DRT-1231 on a
+# flop's pin beside new hold buffers, whose access the neighbours' kept
+# wires blocked.
+proc ipw_neighbour_nets {changed reach_um nets} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set bucket [expr {20 * $reach}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    lappend grid([expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]) $inst
+  }
+  set found [dict create]
+  foreach net $nets {
+    dict set found $net 1
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x0 / $bucket - 1}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket - 1}]} {$j <= $y1 / $bucket} {incr j} {
+        if {![info exists grid($i,$j)]} {
+          continue
+        }
+        foreach other $grid($i,$j) {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set found $net 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+if {[env_var_or_empty IPW_ECO_NEIGHBOUR_UM] ne "" && [llength $nets] > 0} {
+  set nets [ipw_neighbour_nets $changed $::env(IPW_ECO_NEIGHBOUR_UM) $nets]
+}
+
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -45,10 +45,9 @@ weaknesses are listed in `doc/weaknesses.rst` and the history of runs in
 ## Test
 
 The test command is `bash .ci/run`, which calls `make ci`. It passed on
-commit `a87c120` in a clean clone with an empty HOME (23 minutes beside a
-flow run). The commits after it change the late change's ECO targets and
-script, records and documents, and CI has not run on them. It
-runs, with eight flow threads:
+commit `cf8a155` in a clean clone with an empty HOME (28 minutes beside a
+flow run); the commits after it add run records, documents and this README.
+It runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
   on `ipw_bank`;
