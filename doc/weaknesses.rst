@@ -84,4 +84,20 @@ so, with the commit.
   of 0 ps, although its comment speaks of no input delay;
 * sign-off judges an output port's budget from the late arrival of the
   clock at the reference pin, so an output's check moves with the tree's late
-  corner rather than its mean.
+  corner rather than its mean;
+* one register, the ingress head cell's ``nobody`` flag
+  (``u_ingress/head_fields[42]``), launches every top path under -35 ps
+  after the tree at top-route-13. Its fan-out spans the scheduler, which
+  placement spreads over about 400 um of the spine, and an inclusive region
+  for the scheduler and the offer queues stopped timing-driven global
+  placement inside OpenSTA or made it diverge;
+* ``scan_out[17]`` meets logic with no port buffer on top-route-13, likely
+  because the flow's repair removed the buffer, which no step restores; this
+  was not traced;
+* the top's ECO reroutes the nets of every cell within 1 um of a changed
+  cell to avoid DRT-1231. That took the rerouted nets from 1,398 to 10,020
+  at top-route-13, and the rerouted write broadcast then missed setup by
+  116.9 ps, against 65.1 ps before the ECO;
+* ``make targets`` takes the top's drop from its own analysis, and leaves
+  no register out of the clock window, when the top's sign-off report is
+  missing, instead of failing as unable to judge.

@@ -72,6 +72,13 @@ top-route-12              f0b39ee   ipw_top  global    -90.9    -730     +6.9   
 top-route-12, routed      f0b39ee   ipw_top  routed    -75.5    -3,018   -15.1    0         0     148,586    50,006
 closing-01, sign-off      f0b39ee   ipw_top  signed    -89.8    -2,813   -7.8     0         0     148,586    see text
 eco-late-01, sign-off     27dafc2   ipw_bank signed    +10.4    0        +6.5     0         0     11,856     see text
+bank rebuilt, sign-off    79bc5b0   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
+eco-late-02, sign-off     79bc5b0   ipw_bank signed    +10.4    0        +6.5     0         0     11,856     see text
+top-route-13              7594440   ipw_top  placed    -78.5    -4,189   n/a      not run   n/a   148,586    see text
+top-route-13, tree        7594440   ipw_top  tree      -117.3   n/a      +10.0    not run   n/a   148,586    see text
+top-route-13, routed      7594440   ipw_top  global    -22.5    -1,027   +10.0    0         n/a   148,586    see text
+top-route-13, final       7594440   ipw_top  routed    -65.1    -3,515   -2.2     0         0     148,586    see text
+top-route-13, sign-off    7594440   ipw_top  signed    -65.1    -3,352   pass     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%

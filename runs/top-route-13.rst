@@ -133,3 +133,89 @@ left its scan enable pin no access among the kept wires. The ECO now also
 reroutes the nets of every cell within 1 um of a changed cell
 (``TOP_ECO_NEIGHBOUR_UM``). That took the rerouted nets from 1,398 to
 10,020.
+The second attempt repeated the same repairs (540 cells) and routed clean
+(17,826, 1,356, 736, 15, then 0 violations), but its final report read
+setup -116.9 ps at SS (TNS -4,570 ps), against -65.1 ps before the ECO. The
+worst path is now the write broadcast from ``u_write_launch/wr_data[194]``
+into ``u_bank_4``: the 1 um ring took in long broadcast nets, which came
+back longer. The ring should take only the nets of cells whose pins the
+router cannot reach, as the router names them. The top was therefore
+signed off as routed, before its ECO, and the ECO's database was not
+signed off.
+
+Sign-off on the routed top
+--------------------------
+
+``signoff run signoff/ipw_top.toml -D top_final=.../base -j 5 --record``,
+beside the ECO. The bank's own sign-off ran first at ``79bc5b0``
+(SIGNOFF PASS, 28 checks, setup +10.8 ps, hold +5.3 ps, 41.43 mW, as at
+closing-01), so the check ``levels`` had its report.
+
+TOP_SIGNOFF_LINES
+
+================================ ================== ==================
+check                            closing-01         top-route-13
+================================ ================== ==================
+setup at SS                      -89.8 ps, 130      -65.1 ps, 118
+                                 endpoints          endpoints (3.35 ns)
+output setup at SS               -22.3 ps           -15.8 ps, 2 of 393
+hold at FF                       -7.8 ps            passes
+clock slew                       122 ps at TT       passes
+slew and capacitance             0.40 ns on 480     pass
+                                 pins
+port buffers                     pass               scan_out[17] has none
+static drop, VDD                 2.30%              2.01%, 14.1 mV at
+                                                    u_bank_3's pins
+static drop, VSS                 2.17%              passes
+================================ ================== ==================
+
+``clocks`` now fails only because its pending row matches no failure, so
+that row is removed. The port buffer of ``scan_out[17]`` is new. The flow's
+repair moves include removing buffers, and no step puts the port's buffer
+back, so this is likely the cause, but it was not traced.
+
+The worst setup path still runs from ``u_ingress/head_fields[42]``, the
+head cell's ``nobody`` flag, to the scheduler's copy of the offers' ready
+bits. Its fan-in has about 100 ps to spare, so a copy of the flag beside the
+scheduler, or an earlier clock for it, is the next fix. An earlier clock
+could take at most the 47 ps that the clock window allows.
+
+Flat timing, scan shift and targets
+-----------------------------------
+
+``make flat-timing`` on this sign-off's netlist and parasitics and the
+bank's:
+
+====== ====== ========== ========== ========== ========== ==========
+corner mode   setup (ps) TNS (ps)   hold (ps)  boundary   boundary
+                                               setup (ps) hold (ps)
+====== ====== ========== ========== ========== ========== ==========
+SS     func   -65.09     -3,507.9   +19.89     -4.6       +42.9
+SS     shift  +6,166.8   0          +19.89     +6,166.8   +42.9
+FF     func   +100.30    0          +4.78      +332.2     +13.9
+FF     shift  +6,395.7   0          +4.78      +6,395.7   +13.9
+====== ====== ========== ========== ========== ========== ==========
+
+Shift-mode hold, -116.9 ps at top-signoff-02, now passes, and the write
+broadcast into the far banks' input registers misses by 4.6 ps instead of
+69.3 ps. ``make scan-sim-top`` on the routed database shifted all 20 chains
+(16 of the banks, three of 2,767 to 2,768 flops on ``clk`` and one of 98 on
+``s_axi_aclk``).
+
+``make targets`` ran before the top's sign-off report existed. It then
+takes the top's drop from its own ``analyze_power_grid`` (7.1% VDD) and
+leaves no register of the top out of the clock window, so its two failures,
+skew across levels (the divider's flop at 195.7 ps, 223.8 ps from the mean)
+and drop across levels, are not judgements of this top. It was not run
+again. Every other target passed (channels, pin sides, routing layers,
+SLVT share 22.8%, utilization).
+
+Not run
+-------
+
+* The top's ECO to the end, and so the sign-off of the routed top after its
+  ECO.
+* ``make targets`` after the top's sign-off.
+* The top's sign-off and flat timing on the late bank's views.
+* ``make signoff`` end to end from a clean checkout, ``make handoff`` and
+  ``signoff run --release``.
