@@ -78,7 +78,7 @@ top-route-13              7594440   ipw_top  placed    -78.5    -4,189   n/a    
 top-route-13, tree        7594440   ipw_top  tree      -117.3   n/a      +10.0    not run   n/a   148,586    see text
 top-route-13, routed      7594440   ipw_top  global    -22.5    -1,027   +10.0    0         n/a   148,586    see text
 top-route-13, final       7594440   ipw_top  routed    -65.1    -3,515   -2.2     0         0     148,586    see text
-top-route-13, sign-off    7594440   ipw_top  signed    -65.1    -3,352   pass     0         0     148,586    see text
+top-route-13, sign-off    7594440   ipw_top  partial   -65.1    -3,352   pass     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%

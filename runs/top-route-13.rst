@@ -151,7 +151,11 @@ beside the ECO. The bank's own sign-off ran first at ``79bc5b0``
 (SIGNOFF PASS, 28 checks, setup +10.8 ps, hold +5.3 ps, 41.43 mW, as at
 closing-01), so the check ``levels`` had its report.
 
-TOP_SIGNOFF_LINES
+The run had no verdict when this record was written: its checks drc,
+goals, levels, faults and record were still running after 90 minutes. Of
+the rest, 22 passed (lvs, routing, grid, rtl, gatesim, bench, mutants and
+equiv among them), electrical, slack and ir were open, and clocks failed
+only on its pending row. The figures below are from those checks.
 
 ================================ ================== ==================
 check                            closing-01         top-route-13

@@ -10,37 +10,43 @@ released. The top level is `ipw_top`.
 
 ![routed top](runs/ipw_top_route.png)
 
-The routed top of top-route-12 (535.7 x 281.3 um): two rows of four bank
+The routed top of top-route-13 (535.7 x 281.3 um): two rows of four bank
 partitions around the spine, the ingress in the west column (flops blue,
 logic orange, buffers green).
 
 ## Status
 
-The figures come from closing-01 (runs/closing-01.rst), at commit `f0b39ee`,
-built from a clean clone. The bank and its late-change ECO are **signed
-off**. The top, and so the design, is **not**. Release 1.0 has not been
-made.
+The top's figures come from top-route-13 (runs/top-route-13.rst), built at
+commit `7594440` and signed off as routed, before its ECO. The bank's come
+from its rebuild at `79bc5b0` on the same machine. The bank and its
+late-change ECO are **signed off**. The top, and so the design, is **not**.
+Release 1.0 has not been made.
 
 | target | required | measured | run |
 |---|---|---|---|
-| bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | closing-01 (`f0b39ee`) |
-| late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps | eco-late-01 (`27dafc2`) |
-| top sign-off | pass | SIGNOFF FAIL: 24 passed; rtl and grid now pass (rows removed); ir, slack, clocks, electrical open | closing-01 (`f0b39ee`) |
-| top setup and hold, extracted | 0 or better | setup -89.8 ps at SS (130 endpoints), output -22.3 ps, hold -7.8 ps at FF | closing-01 |
-| sustained ingress hold time | at least 99% | 99.18% | closing-01 bench |
-| egress read latency | at most 6 cycles | 6, judged by `goals` | closing-01 |
-| outline | bank 12,331 um2, top 150,709 um2 | as frozen | closing-01 |
-| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 2.30%, both 2.74% | closing-01 |
-| top routing, DRC, LVS | clean | 0 violations, DRC and LVS pass | closing-01 |
-| scan shift, four-state | pass | pass on both routed levels | closing-01 |
-| flat timing, skew across levels | 0 or better, window | not run on the new routed top | none |
+| bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt (`79bc5b0`) |
+| late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps | eco-late-02 (`79bc5b0`) |
+| top sign-off | pass | no verdict yet: 22 checks passed, electrical, slack and ir open, clocks' pending row to remove; drc, goals, levels and record still running when this was written | top-route-13 (`7594440`) |
+| top setup and hold, extracted | 0 or better | setup -65.1 ps at SS (118 endpoints), output -15.8 ps, hold passes | top-route-13 |
+| sustained ingress hold time | at least 99% | 99.18% | bank rebuilt bench |
+| egress read latency | at most 6 cycles | 6 in the bench (its check passes); `goals` not finished | top-route-13 |
+| outline | bank 12,331 um2, top 150,709 um2 | bank as frozen (its `goals` pass); the top's floorplan is unchanged | bank rebuilt, top-route-13 |
+| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 2.01% VDD, both 2.45% | top-route-13 |
+| top routing, DRC, LVS | clean | 0 routing violations, LVS passes, DRC not finished | top-route-13 |
+| scan shift, four-state | pass | all 20 chains of the top and both of the bank and late bank shift; four-state passes in CI | top-route-13, eco-late-02 |
+| flat timing | 0 or better | SS func setup -65.1 ps (between the levels -4.6 ps); SS shift, FF func and FF shift pass | top-route-13 |
+| skew across levels | within 47 ps of the mean | not judged: `make targets` ran before the top's sign-off report existed | top-route-13 |
 
 Every open item stands in `signoff/pending` with its figure. The top's
-ECO stopped in its incremental global route (GRT-0116), so the top was
-signed off as routed. The worst path, `rst_n` into the clock divider's
-flop, and the ingress-to-scheduler paths are the next fixes. Known
-weaknesses are listed in `doc/weaknesses.rst` and the history of runs in
-`runs/runs.rst`.
+worst setup paths start at one register, the ingress head cell's `nobody`
+flag (`u_ingress/head_fields[42]`), whose fan-out crosses the spine into the
+scheduler, so the next fix is in that register's fan-out (a copy beside the
+scheduler, or useful skew within the clock window). The top's ECO now gets
+through its global route. Its first attempt stopped in detailed routing
+with DRT-1231, and the second, which also reroutes the changed cells'
+neighbours, routed clean but lengthened the write broadcast (-116.9 ps), so
+the top stands as routed. Known weaknesses are listed
+in `doc/weaknesses.rst` and the history of runs in `runs/runs.rst`.
 
 ## Test
 
