@@ -62,7 +62,7 @@ Clock tree
 ----------
 
 ================================== ==========
-tree hook, SS, placement parasitics ps
+at SS, placement parasitics        ps
 ================================== ==========
 clk port to the bank pins (trunk)  220.6
 bank pin to the bank's registers   +192.7
