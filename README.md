@@ -52,7 +52,9 @@ in `doc/weaknesses.rst` and the history of runs in `runs/runs.rst`.
 
 The test command is `bash .ci/run`, which calls `make ci`. It passed on
 commit `cf8a155` in a clean clone with an empty HOME (28 minutes beside a
-flow run); the commits after it add run records, documents and this README.
+flow run). The commits after it change the top's ECO script and its make
+recipe (a ring of rerouted neighbours), which CI does not run, and add run
+records and documents; CI was not run again on them.
 It runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
