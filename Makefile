@@ -77,17 +77,18 @@ BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 
 # An ECO stage: $(1) the flow, $(2) the source results, $(3) the ECO's
 # results, $(4) keep-outs, $(5) setup margin, $(6) hold margin (none: no
-# hold repair). It runs again when the script, the source database or a
-# setting changes.
+# hold repair), $(7) the reach in um around changed cells whose nets are
+# routed again too (none: only the changed cells' nets). It runs again when
+# the script, the source database or a setting changes.
 define eco_stage
-	@stamp="$$(cat flow/common/eco_timing.tcl $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6))"; \
+	@stamp="$$(cat flow/common/eco_timing.tcl $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7))"; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "$@: up to date"; \
 	else \
 	  rm -rf $(3) && mkdir -p $(3) && \
 	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
 	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
-	    IPW_ECO_KEEPOUT='$(4)' && \
+	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) && \
 	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
 	  $(1) do-6_report do-gds && \
 	  echo "$$stamp" > $(3)/eco.stamp; \
@@ -245,7 +246,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco IPW_ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM),$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM))
 
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v
