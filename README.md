@@ -26,7 +26,7 @@ Release 1.0 has not been made.
 |---|---|---|---|
 | bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt (`79bc5b0`) |
 | late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps | eco-late-02 (`79bc5b0`) |
-| top sign-off | pass | no verdict yet: 22 checks passed, electrical, slack and ir open, clocks' pending row to remove; drc, goals, levels and record still running when this was written | top-route-13 (`7594440`) |
+| top sign-off | pass | no verdict yet: 22 checks passed, electrical, slack and ir open, clocks failed only on its pending row, since removed; drc, goals, levels and record still running when this was written | top-route-13 (`7594440`) |
 | top setup and hold, extracted | 0 or better | setup -65.1 ps at SS (118 endpoints), output -15.8 ps, hold passes | top-route-13 |
 | sustained ingress hold time | at least 99% | 99.18% | bank rebuilt bench |
 | egress read latency | at most 6 cycles | 6 in the bench (its check passes); `goals` not finished | top-route-13 |
