@@ -78,17 +78,18 @@ BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 # An ECO stage: $(1) the flow, $(2) the source results, $(3) the ECO's
 # results, $(4) keep-outs, $(5) setup margin, $(6) hold margin (none: no
 # hold repair), $(7) the reach in um around changed cells whose nets are
-# routed again too (none: only the changed cells' nets). It runs again when
+# routed again too (none: only the changed cells' nets), $(8) the longest
+# such neighbour's net, in um of half perimeter, that is routed again. It runs again when
 # the script, the source database or a setting changes.
 define eco_stage
-	@stamp="$$(cat flow/common/eco_timing.tcl $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7))"; \
+	@stamp="$$(cat flow/common/eco_timing.tcl $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8))"; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "$@: up to date"; \
 	else \
 	  rm -rf $(3) && mkdir -p $(3) && \
 	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
 	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
-	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) && \
+	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) IPW_ECO_NEIGHBOUR_SPAN_UM=$(8) && \
 	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
 	  $(1) do-6_report do-gds && \
 	  echo "$$stamp" > $(3)/eco.stamp; \
@@ -239,6 +240,9 @@ TOP_ECO_HOLD_MARGIN = 10
 # The nets of cells within this many um of a changed cell are routed again
 # too, so that detailed routing finds pin access (DRT-1231 at top-route-13).
 TOP_ECO_NEIGHBOUR_UM = 1.0
+# A neighbour's net longer than this (half perimeter of its pins) keeps its
+# wires: rerouted, the write broadcast came back 52 ps slower (top-route-13).
+TOP_ECO_NEIGHBOUR_SPAN_UM = 100
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/eco
 
 # The top as signed off and handed off: the routed top after its ECO
@@ -246,7 +250,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM))
 
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v

@@ -134,7 +134,34 @@ foreach inst $changed {
 # Neighbours' nets too, where asked (IPW_ECO_NEIGHBOUR_UM): the top's ECO at
 # top-route-13 stopped in its third detailed routing pass with DRT-1231 on a
 # flop's pin beside new hold buffers, whose access the neighbours' kept
-# wires blocked.
+# wires blocked. A neighbour's net whose pins span more than
+# IPW_ECO_NEIGHBOUR_SPAN_UM (half perimeter) keeps its wires: with every
+# neighbour's net rerouted, that ECO routed clean, but the write broadcast
+# to the banks came back longer and read -116.9 ps against -65.1 ps before.
+proc ipw_net_span {net} {
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {$x0 eq ""} {
+      lassign [list $x $y $x $y] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return 1e12
+  }
+  if {$x0 eq ""} {
+    return 0
+  }
+  return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
 proc ipw_neighbour_nets {changed reach_um nets} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
@@ -143,7 +170,9 @@ proc ipw_neighbour_nets {changed reach_um nets} {
     set box [$inst getBBox]
     lappend grid([expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]) $inst
   }
+  set span [expr {round([env_var_or_empty IPW_ECO_NEIGHBOUR_SPAN_UM] * [$block getDbUnitsPerMicron])}]
   set found [dict create]
+  set long [dict create]
   foreach net $nets {
     dict set found $net 1
   }
@@ -165,15 +194,23 @@ proc ipw_neighbour_nets {changed reach_um nets} {
           }
           foreach iterm [$other getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set found $net 1
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $found $net]} {
+              if {[ipw_net_span $net] <= $span} {
+                dict set found $net 1
+              } else {
+                dict set long $net 1
+              }
             }
           }
         }
       }
     }
   }
+  puts "eco_timing: [dict size $long] neighbours' nets longer than [env_var_or_empty IPW_ECO_NEIGHBOUR_SPAN_UM] um keep their wires"
   return [dict keys $found]
+}
+if {[env_var_or_empty IPW_ECO_NEIGHBOUR_UM] ne "" && [env_var_or_empty IPW_ECO_NEIGHBOUR_SPAN_UM] eq ""} {
+  error "eco_timing: IPW_ECO_NEIGHBOUR_UM needs IPW_ECO_NEIGHBOUR_SPAN_UM"
 }
 if {[env_var_or_empty IPW_ECO_NEIGHBOUR_UM] ne "" && [llength $nets] > 0} {
   set nets [ipw_neighbour_nets $changed $::env(IPW_ECO_NEIGHBOUR_UM) $nets]

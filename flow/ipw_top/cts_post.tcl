@@ -414,6 +414,90 @@ if {[ipw_split_long_leaves 40] > 0} {
 }
 global_connect
 
+# Early clock for the nobody flag
+# The head cell's nobody flag (u_ingress/head_fields[42]) starts every path
+# under -35 ps after the tree, into the scheduler's masks and ready copies,
+# the offer queues' late pops and the descriptor queue's room. At
+# top-route-13's sign-off 88 of the 118 failing endpoints came from it
+# (-65.1 ps), while its own D had +112 ps and no port reaches it or is
+# reached from it. Its leaf clocked it at 430 ps at SS, 22 ps after the mean
+# and 61 ps after the scheduler registers it feeds. The flop leaves its
+# leaf buffer for that buffer's input net, which clocks it about 50 ps
+# earlier; hold repair below then pads its short paths. Being on no port
+# path, it stays outside sign-off's port-register window.
+proc ipw_clock_early {name} {
+  set block [ord::get_db_block]
+  # The database keeps a bus bit's brackets escaped in instance names
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "cts_post.tcl: no register $name to clock early"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} {
+    error "cts_post.tcl: $name is not clocked by a leaf of the builder's tree"
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent_net
+  puts "cts_post.tcl: $name clocked from [$parent_net getName], ahead of its leaf [$leaf getName]"
+}
+ipw_clock_early {u_ingress/head_fields[42]$_DFFE_PP_}
+
+# Port buffers
+# Scan stitching connects each chain's last QN to its scan_out port after
+# the placer has buffered the ports, and takes away the buffers behind the
+# RTL's tie. Repair then buffered three of the four ports, but scan_out[17]
+# stayed on its flop's QN at top-route-13, and sign-off wants a buffer or a
+# pad at each port that switches. Any output port whose driver is neither a
+# buffer nor a tie cell gets a BUFx4f beside that driver, where
+# there are rows (the south edge under the banks has none), and repair sizes
+# it for the wire to the pin.
+proc ipw_buffer_outputs {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster BUFx4f_ASAP7_75t_R]
+  set added 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$port getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set name port_buffer_[regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+    set buffer [odb::dbInst_create $block $master $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts_post.tcl: output [$port getName] was driven by [$driver getName]; $name added"
+    incr added
+  }
+  return $added
+}
+if {[ipw_buffer_outputs] > 0} {
+  legalize
+}
+global_connect
+
 # The scan enable is timed free in the flow (the top's SDC), so placement's
 # repair has built its tree.
 puts "cts_post.tcl: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins from its port"

@@ -1,6 +1,32 @@
 # Global routing layers, shared with the ECO stage (flow/common/eco_timing.tcl)
 source [file join [file dirname [info script]] grt_layers.tcl]
 
+# Wire parasitics for global routing's repair
+# Global routing's estimate was short of the extracted wires on the long
+# nets. At top-route-13 the worst path's three longest nets extracted 11 to
+# 31% more wire capacitance than estimated after global routing. Of the 120
+# endpoints that failed with the extracted wires (-65.1 ps worst), only 31
+# failed on the estimate after global routing's repair (-22.0 ps worst), and
+# those read 45 ps better on average there. With the platform's signal layer
+# resistance and capacitance raised by 10% on M2 to M7, the same database
+# read 118 of the 120 failing, 9 ps worse on average than extracted (-76.7 ps
+# worst), so repair here works against a figure just on the safe side of the
+# final one. The ECO stage times the extracted wires.
+set ipw_rc_scale 1.10
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set scaled 0
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+    set_layer_rc -layer $layer -resistance [expr {$r * $ipw_rc_scale}] -capacitance [expr {$c * $ipw_rc_scale}]
+    incr scaled
+  }
+}
+close $stream
+if {$scaled != 6} {
+  error "global_route.tcl: found $scaled of the 6 signal layers M2 to M7 in the platform's setRC.tcl"
+}
+puts "global_route.tcl: M2 to M7 resistance and capacitance at $ipw_rc_scale times the platform's for global routing's repair"
+
 # Overflow repair
 # At top-route-01 each of the router's extra iterations took two to five
 # minutes. Since top-route-05 the top has routed without overflow after three
