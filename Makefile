@@ -192,7 +192,7 @@ TOP_STAGES = \
 	floorplan=2_:$(call join_files,$(addprefix flow/ipw_top/,floorplan.tcl pins.tcl macros.tcl pdn.tcl bumps.tcl) flow/common/scan_replace.tcl $(BANK_VIEWS)/ipw_bank.lef) \
 	place=3_:flow/common/scan_stitch.tcl,flow/common/connect_supplies.tcl,flow/ipw_top/place_post.tcl,flow/ipw_top/place_repair.tcl,flow/ipw_top/tie_split.tcl \
 	cts=4_:$(call join_files,flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/ipw_top/cts_pre.tcl flow/ipw_top/cts_post.tcl flow/ipw_top/flow_exceptions.sdc $(BANK_VIEWS)/ipw_bank_slow.lib $(BANK_VIEWS)/ipw_bank_fast.lib) \
-	route=5_:flow/ipw_top/global_route.tcl,flow/ipw_top/grt_layers.tcl,flow/ipw_top/detail_route.tcl \
+	route=5_:flow/ipw_top/global_route.tcl,flow/ipw_top/grt_layers.tcl,flow/ipw_top/bank_straps.tcl,flow/ipw_top/pdn.tcl,flow/ipw_top/floorplan.tcl,flow/ipw_top/detail_route.tcl \
 	finish=6_:
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -1,3 +1,6 @@
+# Supply straps over the banks (flow/ipw_top/bank_straps.tcl)
+source [file join [file dirname [info script]] bank_straps.tcl]
+
 # Global routing layers, shared with the ECO stage (flow/common/eco_timing.tcl)
 source [file join [file dirname [info script]] grt_layers.tcl]
 
