@@ -7,8 +7,10 @@
 # pins: cells beside u_bank_3, in the east column, dropped under 1 mV. The
 # banks draw 41.4 mW each (their own sign-off's figure), and the current
 # ran along the M6 pins for up to 5.4 um to the nearest M7 pair. With M7
-# pairs every 5.4 um over the banks, sign-off read the VSS drop of that
-# layout at 1.54% (the same layout with the straps rebuilt, run irexp).
+# pairs every 5.4 um over the banks, sign-off's drop check on that layout
+# with its grid rebuilt read 1.43% on VDD and 1.54% on VSS (run irexp; its
+# pairs stood in line with the core's, one more midway, where these start
+# a quarter of the core pitch into each bank's grid).
 #
 # Nothing before routing sees M7 over a bank: placement and the clock tree
 # keep to the rows, and the banks' abstract blocks M1 to M6. So the straps
@@ -19,16 +21,9 @@
 # M7 carried 2.7% of global routing's demand at top-route-13.
 
 # The flow clears MACRO_ROWS_HALO_Y, which pdn.tcl reads, before global
-# routing, so it is read again from the design's configuration.
-if {![info exists ::env(MACRO_ROWS_HALO_Y)]} {
-  set stream [open $::env(DESIGN_CONFIG)]
-  set config [read $stream]
-  close $stream
-  if {![regexp -line {^export MACRO_ROWS_HALO_Y\s*=\s*(\S+)\s*$} $config -> halo]} {
-    error "bank_straps.tcl: no MACRO_ROWS_HALO_Y in $::env(DESIGN_CONFIG)"
-  }
-  set ::env(MACRO_ROWS_HALO_Y) $halo
-}
+# routing, so it is read again from the design's configuration
+# (ipw_config_value, flow/ipw_top/global_route.tcl).
+set ::env(MACRO_ROWS_HALO_Y) [ipw_config_value MACRO_ROWS_HALO_Y]
 source [file join [file dirname [info script]] pdn.tcl]
 add_pdn_stripe -grid banks -layer M7 -width $strap_width -spacing $strap_gap \
   -pitch [expr {$mesh_pitch / 2}] -offset [expr {$mesh_pitch / 4}]

@@ -1,5 +1,38 @@
+# A setting of the design's configuration that the flow clears before
+# global routing
+proc ipw_config_value {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  set stream [open $::env(DESIGN_CONFIG)]
+  set config [read $stream]
+  close $stream
+  if {![regexp -line "^export $name\\s*=\\s*(.*\\S)\\s*$" $config -> value]} {
+    error "global_route.tcl: no $name in $::env(DESIGN_CONFIG)"
+  }
+  return $value
+}
+
 # Supply straps over the banks (flow/ipw_top/bank_straps.tcl)
 source [file join [file dirname [info script]] bank_straps.tcl]
+
+# Legalization after repair
+# The flow legalizes the repair's new cells with the placer's default reach
+# (500 sites, 100 rows). At top-route-14's first global route, repair_design
+# put a long-wire repeater (wire14111) where no row lay within that reach,
+# since the banks and the channels between them hold no rows, and detailed
+# placement stopped there (DPL-0036). Here it gets the reach that the flow
+# gives detailed placement elsewhere (DETAIL_PLACEMENT_ARGS, up to 120 um
+# across the rows), which spans half a bank's height from the spine.
+if {[info commands ::ipw_flow_detailed_placement] eq ""} {
+  rename ::detailed_placement ::ipw_flow_detailed_placement
+  proc ::detailed_placement {args} {
+    if {[llength $args] == 0} {
+      set args [ipw_config_value DETAIL_PLACEMENT_ARGS]
+    }
+    ::ipw_flow_detailed_placement {*}$args
+  }
+}
 
 # Global routing layers, shared with the ECO stage (flow/common/eco_timing.tcl)
 source [file join [file dirname [info script]] grt_layers.tcl]
