@@ -79,17 +79,20 @@ BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 # results, $(4) keep-outs, $(5) setup margin, $(6) hold margin (none: no
 # hold repair), $(7) the reach in um around changed cells whose nets are
 # routed again too (none: only the changed cells' nets), $(8) the longest
-# such neighbour's net, in um of half perimeter, that is routed again. It runs again when
+# such neighbour's net, in um of half perimeter, that is routed again, $(9)
+# a script of the level's own that runs ahead of the repairs, $(10) 1 to let
+# setup repair insert buffers. It runs again when
 # the script, the source database or a setting changes.
 define eco_stage
-	@stamp="$$(cat flow/common/eco_timing.tcl $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8))"; \
+	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10))"; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "$@: up to date"; \
 	else \
 	  rm -rf $(3) && mkdir -p $(3) && \
 	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
 	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
-	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) IPW_ECO_NEIGHBOUR_SPAN_UM=$(8) && \
+	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) IPW_ECO_NEIGHBOUR_SPAN_UM=$(8) \
+	    IPW_ECO_PRE_TCL=$(9) IPW_ECO_SETUP_BUFFERING=$(10) && \
 	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
 	  $(1) do-6_report do-gds && \
 	  echo "$$stamp" > $(3)/eco.stamp; \
@@ -236,7 +239,14 @@ top-final: top-route
 # misses and delay cells on the last hold misses, against the flow's
 # extracted parasitics at both corners, then the stock final report and GDS.
 TOP_ECO_SETUP_MARGIN = 5
-TOP_ECO_HOLD_MARGIN = 10
+# No common hold repair: flow/ipw_top/eco_pre.tcl puts delay cells on the
+# hold misses first, with the extracted parasitics, since the common repair,
+# run after setup repair, timed the new nets without parasitics and left
+# hold worse at top-route-14's first ECO (-23.2 to -42.0 ps).
+TOP_ECO_HOLD_MARGIN =
+TOP_ECO_PRE_TCL = flow/ipw_top/eco_pre.tcl
+# Setup repair may buffer: sizing alone left -9.8 ps at that ECO.
+TOP_ECO_SETUP_BUFFERING = 1
 # The nets of cells within this many um of a changed cell are routed again
 # too, so that detailed routing finds pin access (DRT-1231 at top-route-13).
 TOP_ECO_NEIGHBOUR_UM = 1.0
@@ -250,7 +260,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM),$(TOP_ECO_PRE_TCL),$(TOP_ECO_SETUP_BUFFERING))
 
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v

@@ -11,7 +11,7 @@ SIGNOFF_OUT ?= build/signoff
 # Four runs, slow and fast corner in each mode, each in an sta process of its
 # own. Every level takes sign-off's netlist and SPEF of the corner when both
 # are there, else the flow's final views.
-FLAT_WORK = build/flat
+FLAT_WORK ?= build/flat
 FLAT_RUNS = SS-func SS-shift FF-func FF-shift
 FLAT_JOBS ?= 4
 FLAT_BANKS ?= 0 1 2 3 4 5 6 7
@@ -34,7 +34,11 @@ flat_libs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_H
 # Netlist and SPEF, from $(call flat_view,signoff folder,flow results,corner)
 flat_view = $(if $(and $(wildcard $(1)/layout/final.v),$(wildcard $(1)/parasitics/$(3).spef)),\
 	$(1)/layout/final.v $(1)/parasitics/$(3).spef,$(2)/6_final.v $(2)/6_final.spef)
-flat_bank = $(call flat_view,$(SIGNOFF_OUT)/ipw_bank,$(BANK_FINAL_RESULTS),$(1))
+# The bank's sign-off folder and results; the late change's are
+# FLAT_BANK_SIGNOFF=$(SIGNOFF_OUT)/ipw_bank_eco FLAT_BANK_RESULTS=.../late
+FLAT_BANK_SIGNOFF ?= $(SIGNOFF_OUT)/ipw_bank
+FLAT_BANK_RESULTS ?= $(BANK_FINAL_RESULTS)
+flat_bank = $(call flat_view,$(FLAT_BANK_SIGNOFF),$(FLAT_BANK_RESULTS),$(1))
 flat_top = $(call flat_view,$(SIGNOFF_OUT)/ipw_top,$(TOP_FINAL_RESULTS),$(1))
 
 flat_spefs = $(if $(FLAT_NO_TOP_SPEF),,ipw_top $(word 2,$(call flat_top,$(1)))) \

@@ -49,6 +49,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [ipw_cell_state $inst] [$inst getLocation]]
 }
 
+# A level's own changes ahead of the repairs, where given (IPW_ECO_PRE_TCL);
+# its cells count as changed
+if {[env_var_or_empty IPW_ECO_PRE_TCL] ne ""} {
+  source $::env(IPW_ECO_PRE_TCL)
+}
+
 remove_fillers
 # Global routing gets the level's own layers where it has them. The top's
 # banks are obstructed up to M6, so with M7 as the top layer there would be
@@ -70,10 +76,14 @@ if {[env_var_or_empty IPW_ECO_REPAIR_DESIGN] ne ""} {
   repair_design -slew_margin $::env(IPW_ECO_REPAIR_DESIGN) -cap_margin $::env(IPW_ECO_REPAIR_DESIGN) -verbose
 }
 
-# Sizing, threshold and pin swaps only, so that no new cell needs a place. The
-# margin keeps the miss from coming back once the nets are extracted again.
-repair_timing -setup -setup_margin $::env(IPW_ECO_SETUP_MARGIN) \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+# Sizing, threshold and pin swaps only, so that no new cell needs a place,
+# unless buffering is allowed (IPW_ECO_SETUP_BUFFERING = 1). The margin keeps
+# the miss from coming back once the nets are extracted again.
+set setup_moves {-skip_gate_cloning -skip_buffer_removal}
+if {[env_var_or_empty IPW_ECO_SETUP_BUFFERING] ne "1"} {
+  lappend setup_moves -skip_buffering
+}
+repair_timing -setup -setup_margin $::env(IPW_ECO_SETUP_MARGIN) {*}$setup_moves -verbose
 
 # Hold, where a margin is given (IPW_ECO_HOLD_MARGIN, in ps): delay cells and
 # buffers, the HB cells freed as after the tree, which legalization then
