@@ -227,9 +227,11 @@ if {![dict exists $latencies clk]} {
   set times {}
   set offset 0
   dict for {pin corners} [dict get $latencies clk] {
+    # The helper keys its dict by pin object: the patterns match the name.
+    set name [get_full_name $pin]
     set apart 0
     foreach pattern $::env(TARGETS_OFFSET) {
-      if {[string match $pattern $pin] || [string match $pattern/* $pin]} {
+      if {[string match $pattern $name] || [string match $pattern/* $name]} {
         set apart 1
       }
     }
