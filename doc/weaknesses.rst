@@ -86,18 +86,46 @@ so, with the commit.
   clock at the reference pin, so an output's check moves with the tree's late
   corner rather than its mean;
 * one register, the ingress head cell's ``nobody`` flag
-  (``u_ingress/head_fields[42]``), launches every top path under -35 ps
+  (``u_ingress/head_fields[42]``), launched every top path under -35 ps
   after the tree at top-route-13. Its fan-out spans the scheduler, which
   placement spreads over about 400 um of the spine, and an inclusive region
   for the scheduler and the offer queues stopped timing-driven global
-  placement inside OpenSTA or made it diverge;
-* ``scan_out[17]`` meets logic with no port buffer on top-route-13, likely
-  because the flow's repair removed the buffer, which no step restores; this
-  was not traced;
+  placement inside OpenSTA or made it diverge. Since ``2df1c81`` the tree
+  hook clocks it from one level above its leaf, about 50 ps early, and the
+  top's ECO gives it a clock buffer of its own (``93a8dd7``); at
+  top-route-14 its paths had 6.9 ps to spare before the ECO, so any later
+  change to its branch of the tree can bring them back;
+* ``scan_out[17]`` met logic with no port buffer at top-route-13: scan
+  stitching connects each chain's last flop to its port after the placer
+  has buffered the ports. Fixed in ``2df1c81``: the tree hook buffers any
+  switching output whose driver is not a buffer;
 * the top's ECO reroutes the nets of every cell within 1 um of a changed
-  cell to avoid DRT-1231. That took the rerouted nets from 1,398 to 10,020
-  at top-route-13, and the rerouted write broadcast then missed setup by
-  116.9 ps, against 65.1 ps before the ECO;
+  cell to avoid DRT-1231, except nets whose pins span more than 100 um
+  (``2df1c81``); at top-route-13, with no such limit, the rerouted write
+  broadcast missed setup by 116.9 ps, against 65.1 ps before the ECO;
+* the top's supply straps over the banks (M7 pairs every 5.4 um) are added
+  before global routing by rebuilding the whole grid
+  (``flow/ipw_top/bank_straps.tcl``), so the floorplan's and the placed
+  databases carry the grid with 10.8 um pairs there, and only the routed
+  one the final grid. Placement and the tree do not see M7 over the banks;
+* global routing's repair sees the signal layers' resistance and
+  capacitance at 1.1 times the platform's, a factor taken from one run
+  (top-route-13: the failing endpoints read 45 ps better after global
+  routing than extracted at 1.0, 9 ps worse at 1.1);
+* legalization in the global-routing stage takes the flow's reach of 20 um
+  across and 120 um along the rows, through a wrapper around
+  ``detailed_placement`` in the global-routing hook. At top-route-14 it
+  moved one long-wire repeater 118.6 um;
+* the common hold repair of the ECO stage, run after setup repair, times
+  the nets that repair made without parasitics (EST-0027); the top no
+  longer uses it, and the bank's ECO never did. The top's own hold step
+  puts one delay cell before each data pin within 3 ps of a miss, with its
+  setup slack over 80 ps, and leaves others;
+* the descriptor output stage sits in the spine while its ports
+  (``qm_desc_ready`` in, ``qm_desc_bytes`` out) are on the north edge,
+  across the north row of banks with no row for a repeater; at top-route-14
+  the ready into the output registers and four byte counts out of them
+  were the top's last setup misses;
 * ``make targets`` takes the top's drop from its own analysis, and leaves
   no register out of the clock window, when the top's sign-off report is
   missing, instead of failing as unable to judge.

@@ -79,6 +79,11 @@ top-route-13, tree        7594440   ipw_top  tree      -117.3   n/a      +10.0  
 top-route-13, routed      7594440   ipw_top  global    -22.5    -1,027   +10.0    0         n/a   148,586    see text
 top-route-13, final       7594440   ipw_top  routed    -65.1    -3,515   -2.2     0         0     148,586    see text
 top-route-13, sign-off    7594440   ipw_top  partial   -65.1    -3,352   pass     0         0     148,586    see text
+top-route-14, tree        2df1c81   ipw_top  tree      -98.6    n/a      +9.9     not run   n/a   148,586    see text
+top-route-14, routed      b12cd4e   ipw_top  global    -42.5    -2,834   +10.0    0         n/a   148,586    see text
+top-route-14, final       b12cd4e   ipw_top  routed    -41.7    -2,064   -0.3     0         0     148,586    45,251
+top-route-14, sign-off    b12cd4e   ipw_top  signed    -31.2    see text -10.6    0         0     148,586    45,251
+top-route-14, ECO         93a8dd7   ipw_top  partial   -30.6    -1,201   +3.1     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%

@@ -12,49 +12,50 @@ released. The top level is `ipw_top`.
 
 The routed top of top-route-13 (535.7 x 281.3 um): two rows of four bank
 partitions around the spine, the ingress in the west column (flops blue,
-logic orange, buffers green).
+logic orange, buffers green). Top-route-14 kept its placement; the picture
+was not drawn again.
 
 ## Status
 
-The top's figures come from top-route-13 (runs/top-route-13.rst), built at
-commit `7594440` and signed off as routed, before its ECO. The bank's come
-from its rebuild at `79bc5b0` on the same machine. The bank and its
-late-change ECO are **signed off**. The top, and so the design, is **not**.
+The top's figures come from top-route-14 (runs/top-route-14.rst): its
+clock tree at `2df1c81`, its routing at `b12cd4e` and its ECO at `93a8dd7`,
+on top-route-13's placement (`7594440`). The bank's come from its rebuild
+at `79bc5b0`. The bank and its late-change ECO are **signed off**. The top,
+and so the design, is **not**: its one open item is setup on one input.
 Release 1.0 has not been made.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt (`79bc5b0`) |
 | late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps | eco-late-02 (`79bc5b0`) |
-| top sign-off | pass | no verdict yet: 22 checks passed, electrical, slack and ir open, clocks failed only on its pending row, since removed; drc, goals, levels and record still running when this was written | top-route-13 (`7594440`) |
-| top setup and hold, extracted | 0 or better | setup -65.1 ps at SS (118 endpoints), output -15.8 ps, hold passes | top-route-13 |
+| top sign-off, before the ECO | pass | FAIL: 27 checks passed (drc, lvs, ir, levels, goals, faults among them); slack open; clocks (the nobody flag's clock-pin slew, 99.6 ps) and electrical (0.322 ns at one input buffer) failed | top-route-14 (`b12cd4e`) |
+| top sign-off, after the ECO | pass | `--only slack,clocks,electrical`: clocks and electrical pass; slack open; the full run was not made | top-route-14 ECO (`93a8dd7`) |
+| top setup, extracted | 0 or better | -30.6 ps at SS on 81 endpoints, all from the input `qm_desc_ready`; outputs pass | top-route-14 ECO |
+| top hold, extracted | 0 or better | +3.1 ps | top-route-14 ECO |
 | sustained ingress hold time | at least 99% | 99.18% | bank rebuilt bench |
-| egress read latency | at most 6 cycles | 6 in the bench (its check passes); `goals` not finished | top-route-13 |
-| outline | bank 12,331 um2, top 150,709 um2 | bank as frozen (its `goals` pass); the top's floorplan is unchanged | bank rebuilt, top-route-13 |
-| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 2.01% VDD, both 2.45% | top-route-13 |
-| top routing, DRC, LVS | clean | 0 routing violations, LVS passes, DRC not finished | top-route-13 |
-| scan shift, four-state | pass | all 20 chains of the top and both of the bank and late bank shift; four-state passes in CI | top-route-13, eco-late-02 |
-| flat timing | 0 or better | SS func setup -65.1 ps (between the levels -4.6 ps); SS shift, FF func and FF shift pass | top-route-13 |
-| skew across levels | within 47 ps of the mean | not judged: `make targets` ran before the top's sign-off report existed | top-route-13 |
+| egress read latency | at most 6 cycles | 6 (`goals` passes) | top-route-14 |
+| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals` passes) | top-route-14 |
+| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 1.55%, both 1.99% | top-route-14 |
+| top routing, DRC, LVS | clean | 0 routing violations, DRC and LVS pass (before the ECO; the ECO routed with 0 violations) | top-route-14 |
+| scan shift, four-state | pass | all 20 chains of the top (before the ECO) and both of the bank and late bank shift; four-state passes in CI | top-route-14, eco-late-02 |
+| flat timing | 0 or better | SS func setup -106.2 ps, between the levels (the release chain into two banks); FF hold -0.35 ps on one endpoint | top-route-14, before the ECO |
+| skew across levels | within 47 ps of the mean | 59.2 ps | top-route-14, before the ECO |
+| top on the late bank's views | pass | `--only` runs: the same slack, clocks and electrical as on the bank's own views, levels passes; after the ECO the same -30.6 ps | top-route-14 and its ECO |
 
 Every open item stands in `signoff/pending` with its figure. The top's
-worst setup paths start at one register, the ingress head cell's `nobody`
-flag (`u_ingress/head_fields[42]`), whose fan-out crosses the spine into the
-scheduler, so the next fix is in that register's fan-out (a copy beside the
-scheduler, or useful skew within the clock window). The top's ECO now gets
-through its global route. Its first attempt stopped in detailed routing
-with DRT-1231, and the second, which also reroutes the changed cells'
-neighbours, routed clean but lengthened the write broadcast (-116.9 ps), so
-the top stands as routed. Known weaknesses are listed
-in `doc/weaknesses.rst` and the history of runs in `runs/runs.rst`.
+setup misses all start at `qm_desc_ready`, whose pin is on the north edge
+over `u_bank_1` while the descriptor output stage's registers are in the
+spine; the next fix is there (runs/top-route-14.rst, Next). Known
+weaknesses are listed in `doc/weaknesses.rst` and the history of runs in
+`runs/runs.rst`.
 
 ## Test
 
 The test command is `bash .ci/run`, which calls `make ci`. It passed on
-commit `cf8a155` in a clean clone with an empty HOME (28 minutes beside a
-flow run). The commits after it change the top's ECO script and its make
-recipe (a ring of rerouted neighbours), which CI does not run, and add run
-records and documents; CI was not run again on them.
+commit `56cdb9c` in a clean clone with an empty HOME (about 21 minutes
+beside sign-off runs). The commits after it add run records, documents and
+`signoff/pending`, which CI reads only through the lock and function
+checks; CI was not run again on them.
 It runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
