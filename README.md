@@ -10,10 +10,10 @@ released. The top level is `ipw_top`.
 
 ![routed top](runs/ipw_top_route.png)
 
-The routed top of top-route-13 (535.7 x 281.3 um): two rows of four bank
+The routed top of top-route-14 after its ECO (535.7 x 281.3 um; drawn by
+`flow/ipw_bank/image.py` from the ECO's database): two rows of four bank
 partitions around the spine, the ingress in the west column (flops blue,
-logic orange, buffers green). Top-route-14 kept its placement; the picture
-was not drawn again.
+logic orange, buffers green).
 
 ## Status
 
