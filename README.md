@@ -52,10 +52,8 @@ weaknesses are listed in `doc/weaknesses.rst` and the history of runs in
 ## Test
 
 The test command is `bash .ci/run`, which calls `make ci`. It passed on
-commit `56cdb9c` in a clean clone with an empty HOME (about 21 minutes
-beside sign-off runs). The commits after it add run records, documents and
-`signoff/pending`, which CI reads only through the lock and function
-checks; CI was not run again on them.
+commit `3950af6` in a clean clone with an empty HOME (about 20 minutes).
+The commit after it changes only this paragraph.
 It runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
