@@ -81,10 +81,11 @@ BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 # routed again too (none: only the changed cells' nets), $(8) the longest
 # such neighbour's net, in um of half perimeter, that is routed again, $(9)
 # a script of the level's own that runs ahead of the repairs, $(10) 1 to let
-# setup repair insert buffers. It runs again when
+# setup repair insert buffers, $(11) a slew limit in ps for the whole design
+# (IPW_ECO_MAX_SLEW, read by the top's pre-script). It runs again when
 # the script, the source database or a setting changes.
 define eco_stage
-	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10))"; \
+	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10) $(11))"; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "$@: up to date"; \
 	else \
@@ -92,7 +93,7 @@ define eco_stage
 	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
 	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
 	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) IPW_ECO_NEIGHBOUR_SPAN_UM=$(8) \
-	    IPW_ECO_PRE_TCL=$(9) IPW_ECO_SETUP_BUFFERING=$(10) && \
+	    IPW_ECO_PRE_TCL=$(9) IPW_ECO_SETUP_BUFFERING=$(10) IPW_ECO_MAX_SLEW=$(11) && \
 	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
 	  $(1) do-6_report do-gds && \
 	  echo "$$stamp" > $(3)/eco.stamp; \
@@ -238,7 +239,10 @@ top-final: top-route
 # ECO on the routed top, as a variant of its own: sizing on the last setup
 # misses and delay cells on the last hold misses, against the flow's
 # extracted parasitics at both corners, then the stock final report and GDS.
-TOP_ECO_SETUP_MARGIN = 5
+# The margin covers the new nets, which setup repair times without
+# parasitics: at top-route-14's ECO its last figure was -21.6 ps, and
+# sign-off's -30.6.
+TOP_ECO_SETUP_MARGIN = 10
 # No common hold repair: flow/ipw_top/eco_pre.tcl puts delay cells on the
 # hold misses first, with the extracted parasitics, since the common repair,
 # run after setup repair, timed the new nets without parasitics and left
@@ -253,14 +257,21 @@ TOP_ECO_NEIGHBOUR_UM = 1.0
 # A neighbour's net longer than this (half perimeter of its pins) keeps its
 # wires: rerouted, the write broadcast came back 52 ps slower (top-route-13).
 TOP_ECO_NEIGHBOUR_SPAN_UM = 100
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/eco
+# A slew limit in ps for the whole design, ahead of the ECO's repairs, so
+# that the nets into the banks are buffered (flow/ipw_top/eco_pre.tcl). With
+# 320 it put 717 buffers on 408 nets, and detailed routing then stopped on
+# DRT-1231 (runs/top-eco-02.rst, variants b and c); the top's ECO database
+# was built without it.
+TOP_ECO_MAX_SLEW =
+TOP_ECO_VARIANT = eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO_VARIANT)
 
 # The top as signed off and handed off: the routed top after its ECO
 TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco
 top-eco: top-final
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=eco,$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM),$(TOP_ECO_PRE_TCL),$(TOP_ECO_SETUP_BUFFERING))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT),$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM),$(TOP_ECO_PRE_TCL),$(TOP_ECO_SETUP_BUFFERING),$(TOP_ECO_MAX_SLEW))
 
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v
@@ -272,7 +283,7 @@ top-clean:
 # corner a session
 top-abstract: top-eco
 	for corner in slow typ fast; do \
-	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipw_bank_typ.lib' \
 	    IPW_ABSTRACT_SOURCE=6_final IPW_SDC=$(CURDIR)/sdc/ipw_top.sdc \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \

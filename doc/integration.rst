@@ -190,6 +190,16 @@ the bank's 519 inputs carries a hold buffer at its pin, up to 178 ps at SS
 on ``wr_data``. They are most of what the inputs take of their 313 ps, and
 they leave ``wr_data`` 17 ps.
 
+The budgets assume a sharp edge at each bank input: the bank's SDC drives
+its inputs with a BUFx4, and the bank's Liberty views carry scalar setup
+and hold constraints and no slew limit, so a tool that times the top on
+those views does not see what a slow edge costs inside the bank. Its input
+cells are standard cells, held to 320 ps of slew at SS. The routed top
+delivers more than that at 404 bank input pins on 208 nets (up to 1.03 ns,
+on the release chain's broadcast), which only flat timing shows
+(Known weaknesses; top-eco-02). Until the bank's views carry a limit, a
+chip that reuses the bank should hold the slew at its pins to 320 ps.
+
 The top's figures are estimates. The floorplan fixes the banks, the spine
 and the bank pins' order, but not where the top's registers stand, so the
 runs are measured from the bank pins to the registers as top-route-08

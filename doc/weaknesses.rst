@@ -126,6 +126,30 @@ so, with the commit.
   across the north row of banks with no row for a repeater; at top-route-14
   the ready into the output registers and four byte counts out of them
   were the top's last setup misses;
+* the bank's timing view (``write_timing_model``) has scalar setup and hold
+  constraints on its inputs and no slew limit, so neither the top's flow nor
+  its sign-off sees the slew that the top delivers into a bank: on
+  top-route-14's ECO database 404 bank input pins on 208 nets read over
+  320 ps at SS, up to 1.03 ns, and only flat timing, which times the bank's
+  own cells, showed what it costs (-106.2 ps into two banks). The top's ECO
+  can hold the whole design to 320 ps (``TOP_ECO_MAX_SLEW``); the top's SDC
+  and the flow before it do not;
+* ``qm_desc_ready``'s pin is moved by the top's ECO (``flow/ipw_top/eco_pre.tcl``)
+  from the west end of the descriptor pins (x 191.0 um) to the gap nearest
+  above its buffer tree's first branches (x 230.1 um); ``flow/ipw_top/pins.tcl`` still puts it at the west
+  end, so a rebuild of the top's floorplan places it there again and the
+  ECO moves it again. The pin order in the hand-off LEF is the ECO's;
+* the top's ECO takes out the buffers on ``qm_desc_ready``'s tree that
+  drive a single buffer within 5 um (six at top-eco-02) and leaves the rest
+  of the tree that the flow built; taking out the whole tree, so that one
+  BUFx16f drives the 25 gates, read 19 ps better on placement estimates but
+  routed to 94 um of M2 to M4, and the flow's final report read -68.4 ps
+  against -18.4 ps (top-eco-02, variant f). The setup repair that follows
+  in the same ECO times the nets it makes without parasitics;
+* an ECO that buffers many nets at the top (408 nets, 717 buffers, for the
+  slew limit) stopped twice in detailed routing with DRT-1231 on
+  ``u_desc_queue/entry[338]/SI``, a pin whose own net spans 1.6 um; the
+  stage has no retry that clears the wires around such a pin;
 * ``make targets`` takes the top's drop from its own analysis, and leaves
   no register out of the clock window, when the top's sign-off report is
   missing, instead of failing as unable to judge.

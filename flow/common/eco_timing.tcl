@@ -49,12 +49,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [ipw_cell_state $inst] [$inst getLocation]]
 }
 
-# A level's own changes ahead of the repairs, where given (IPW_ECO_PRE_TCL);
-# its cells count as changed
-if {[env_var_or_empty IPW_ECO_PRE_TCL] ne ""} {
-  source $::env(IPW_ECO_PRE_TCL)
-}
-
 remove_fillers
 # Global routing gets the level's own layers where it has them. The top's
 # banks are obstructed up to M6, so with M7 as the top layer there would be
@@ -67,6 +61,16 @@ if {[env_var_or_empty IPW_GRT_LAYERS_TCL] ne ""} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 global_route -start_incremental
+
+# A level's own changes ahead of the repairs, where given (IPW_ECO_PRE_TCL);
+# its cells count as changed. They come after the incremental global route
+# has started, so that it routes every net they make: at top-eco-02, three
+# of the pre-step's 17 hold delay cells were made before it started and
+# never moved after, and their nets were left with no guide and no wire
+# (sign-off's lvs: three opens).
+if {[env_var_or_empty IPW_ECO_PRE_TCL] ne ""} {
+  source $::env(IPW_ECO_PRE_TCL)
+}
 
 # Slew and capacitance against the extracted parasitics, where asked
 # (IPW_ECO_REPAIR_DESIGN, a margin in percent): the top's sign-off at
@@ -256,6 +260,21 @@ if {[llength $nets] > 0} {
 }
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
+}
+
+# Every signal net with two pins or more has wires; detailed routing counts
+# no open, so the stage stops on one here.
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  error "eco_timing: [llength $open] nets have no wires: [lrange $open 0 19]"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

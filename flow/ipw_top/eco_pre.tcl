@@ -101,3 +101,177 @@ puts "eco_pre.tcl: $added delay cells for hold"
 set_dont_use [get_lib_cells */HB*]
 report_worst_slack -max
 report_worst_slack -min
+
+# The descriptor ready
+# After the ECO of top-route-14, sign-off's last 81 setup misses (-30.6 ps)
+# all started at qm_desc_ready. Its pin stood at x 191 um, at the west end
+# of the descriptor pins, and its input buffer below it at the spine's north
+# side; the buffer's three branches began 40 to 47 um east of it, and the
+# registers they reach span x 210 to 285 um. So the ready crossed 113 um of
+# M7 down from the pin and then about 45 um east before its first branch,
+# and the stage from the input buffer to that branch took 43 ps at SS. Two
+# buffers further on each drove a single buffer beside it, for 16 ps each.
+#
+# The pin moves to the middle of a gap between two north pins above the
+# centre of its branches, the input buffer to below it (as a BUFx16f, which
+# also lets legalization place it), and the buffers that only drive one
+# buffer beside them on the ready's way are taken out. Hold on the ready's
+# paths had 63 ps at FF.
+proc ipw_eco_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set ready [$block findBTerm qm_desc_ready]
+set ready_net [$ready getNet]
+set ready_loads [ipw_eco_loads $ready_net]
+if {[llength $ready_loads] != 1} {
+  error "eco_pre.tcl: qm_desc_ready has [llength $ready_loads] loads, not one input buffer"
+}
+set input_buffer [[lindex $ready_loads 0] getInst]
+set tree_net [[$input_buffer findITerm Y] getNet]
+set sum_x 0
+set branches [ipw_eco_loads $tree_net]
+foreach iterm $branches {
+  set sum_x [expr {$sum_x + [lindex [[$iterm getInst] getLocation] 0]}]
+}
+set target_x [expr {$sum_x / [llength $branches]}]
+
+# Gaps between the north pins and the M7 supply straps at the die's top
+set top [$die yMax]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {$bterm eq $ready} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M7" && [$box yMax] >= $top} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set pin_count [llength $taken]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M7" && [$box yMax] >= $top - 5 * $dbu \
+          && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set taken [lsort -integer -index 0 $taken]
+set clearance [expr {round(0.3 * $dbu)}]
+set best ""
+for {set i 1} {$i < [llength $taken]} {incr i} {
+  set left [lindex $taken [expr {$i - 1}] 1]
+  set right [lindex $taken $i 0]
+  if {$right - $left < 2 * $clearance + 64} {
+    continue
+  }
+  set x [expr {($left + $right) / 2}]
+  if {$best eq "" || abs($x - $target_x) < abs($best - $target_x)} {
+    set best $x
+  }
+}
+if {$best eq ""} {
+  error "eco_pre.tcl: no gap between the north pins"
+}
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set track [lindex [$grid getGridX] 0]
+set track_pitch [expr {[lindex [$grid getGridX] 1] - $track}]
+set pin_x [expr {$track + round(double($best - $track) / $track_pitch) * $track_pitch}]
+lassign [[$ready getBBox] xMin] old_x
+set width [expr {double([[[ord::get_db_tech] findLayer M7] getWidth]) / $dbu}]
+place_pin -pin_name qm_desc_ready -layer M7 -location [list [expr {double($pin_x) / $dbu}] [expr {double($top) / $dbu}]] \
+  -pin_size [list $width 0.3] -force_to_die_boundary
+puts [format "eco_pre.tcl: qm_desc_ready from x %.3f to %.3f um (branches' mean %.3f, %d pins and straps on M7)" \
+  [expr {double($old_x) / $dbu}] [expr {double([[$ready getBBox] xMin]) / $dbu}] [expr {double($target_x) / $dbu}] [llength $taken]]
+if {[$ready_net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$ready_net getWire]
+}
+lassign [$input_buffer getLocation] x y
+$input_buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+$input_buffer setLocation [expr {$pin_x - [[$input_buffer getMaster] getWidth] / 2}] $y
+puts [format "eco_pre.tcl: [$input_buffer getName] as BUFx16f from x %.3f to %.3f um" \
+  [expr {double($x) / $dbu}] [expr {double([lindex [$input_buffer getLocation] 0]) / $dbu}]]
+
+# Buffers that drive one buffer within 5 um, on the ready's way to its
+# registers, go; the buffer after takes their input net.
+set reach [expr {round(5.0 * $dbu)}]
+set removed 0
+set front [list $tree_net]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [ipw_eco_loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        continue
+      }
+      set out_net [$out getNet]
+      set loads [ipw_eco_loads $out_net]
+      set single [expr {[string match BUF* [$master getName]] && [llength $loads] == 1 \
+        && [llength [$inst getITerms]] <= 4}]
+      if {$single} {
+        set after [[lindex $loads 0] getInst]
+        lassign [$inst getLocation] ax ay
+        lassign [$after getLocation] bx by
+        set single [expr {[string match BUF* [[$after getMaster] getName]] \
+          && abs($ax - $bx) + abs($ay - $by) <= $reach}]
+      }
+      if {$single} {
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $net
+        puts "eco_pre.tcl: [$inst getName] ([$master getName]) taken out before [[$load getInst] getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+        lappend next $net
+      } elseif {[string match BUF* [$master getName]] || [string match clone* [$inst getName]] \
+          || [string match rebuffer* [$inst getName]]} {
+        lappend next $out_net
+      }
+    }
+  }
+  set front [lsort -unique $next]
+}
+puts "eco_pre.tcl: $removed single-load buffers taken out on the ready's way"
+report_worst_slack -max
+report_worst_slack -min
+
+# Slew at the banks' inputs
+# The bank's timing view has scalar setup and hold constraints and no slew
+# limit on its inputs, so neither the top's flow nor its sign-off sees the
+# slew that the top delivers there: on top-route-14's ECO database, 404 bank
+# input pins on 208 nets read more than 320 ps at SS (the standard cells'
+# limit, which the bank's own input cells are held to), up to 1.03 ns on
+# rel_chain[21]. Flat timing, which times the bank's cells with that slew,
+# found its worst miss there (-106.2 ps into u_bank_0 and u_bank_7 through
+# the bank's input delay cell). With IPW_ECO_MAX_SLEW (ps) the design gets
+# that limit, so that the repairs that follow buffer those nets; it holds
+# the ports to it as well.
+if {[env_var_or_empty IPW_ECO_MAX_SLEW] ne ""} {
+  set_max_transition $::env(IPW_ECO_MAX_SLEW) [current_design]
+  puts "eco_pre.tcl: max transition $::env(IPW_ECO_MAX_SLEW) ps on the design, [sta::max_slew_violation_count] pins over it"
+}
