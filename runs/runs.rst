@@ -84,6 +84,8 @@ top-route-14, routed      b12cd4e   ipw_top  global    -42.5    -2,834   +10.0  
 top-route-14, final       b12cd4e   ipw_top  routed    -41.7    -2,064   -0.3     0         0     148,586    45,251
 top-route-14, sign-off    b12cd4e   ipw_top  signed    -31.2    see text -10.6    0         0     148,586    45,251
 top-route-14, ECO         93a8dd7   ipw_top  partial   -30.6    -1,201   +3.1     0         0     148,586    see text
+top-eco-02 a, sign-off    see text  ipw_top  signed    -5.2     -52.5    +4.2     0         0     148,586    see text
+top-eco-02 h, sign-off    b576fce   ipw_top  partial   -3.7     -26.5    +0.8     0         n/a   148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%

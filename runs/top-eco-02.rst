@@ -74,13 +74,23 @@ f           d with the fix                                   routed with 0 viola
                                                              to M4: 88.8 ps at the port and 61.6 ps plus 20.2 ps of
                                                              wire at the buffer. The placement estimate that had
                                                              favoured the whole tree's removal (19 ps) did not hold
-g           e with the fix                                   see below
+g           e with the fix                                   routed with 0 violations (812 cells changed, 10,016 nets
+                                                             rerouted): with every neighbour's net routed again,
+                                                             DRT-1231 did not come back. It was made before the
+                                                             stage's order was fixed, so its three hold-cell nets are
+                                                             open, and its ready tree is f's; it was not signed off or
+                                                             timed flat
+h           a, with the ECO stage fixed (pre-step after the  routed with 0 violations, no net without wires; the flow's
+            incremental global route starts, and a stop on   final report -18.9 ps. This is the top's ECO database
+            any net without wires), at ``b576fce``
 =========== ================================================ =========================================================
 
-Variant a is the top's ECO: its database was copied to the ``eco`` variant,
-whose stamp it matches (``flow/ipw_top/eco_pre.tcl`` as committed is the
-script that a ran, and ``TOP_ECO_MAX_SLEW`` is empty), so ``make top-eco``
-finds it up to date. Its log: ``qm_desc_ready from x 190.976 to 230.080 um
+Variant a was taken forward, and h is a with the stage's fault mended (see
+the sign-off of variant a below). h's database was copied to the ``eco``
+variant, whose stamp it matches (``flow/ipw_top/eco_pre.tcl`` and
+``flow/common/eco_timing.tcl`` as committed at ``b576fce`` are the scripts
+that h ran, and ``TOP_ECO_MAX_SLEW`` is empty), so ``make top-eco`` finds it
+up to date. a's log, which h repeats cell for cell: ``qm_desc_ready from x 190.976 to 230.080 um
 (branches' mean 229.734, 329 pins and straps on M7)``, ``input423 as
 BUFx16f from x 185.652 to 229.502 um``, six buffers taken out
 (``rebuffer14162``, ``rebuffer14115``, ``rebuffer10532``, ``rebuffer10524``,
@@ -128,3 +138,81 @@ slack,clocks,electrical``, so the opens were not seen there. The stage now
 starts the incremental global route before the pre-step and stops if a
 signal net with two pins or more has no wires; on variant a's database that
 check lists the three nets, and on the base database none.
+
+Sign-off of variant h
+---------------------
+
+``signoff run signoff/ipw_top.toml -D top_final=.../eco_h --only
+placement,grid,parasitics,electrical,slack,corners,power,lvs,clocks,ir,routing,structure,equiv,gatesim,size,macros,constrained,sdc,exceptions,crossings,levels,goals
+-j 7``, at ``b576fce``:
+
+* slack open: setup -3.7 ps at SS on 10 endpoints (TNS -26.5 ps), all from
+  ``qm_desc_ready`` into ``out_data`` registers behind the tree's east
+  branch, as on a; TT +75.3 ps and FF +101.5 ps. Hold +0.8 ps at FF,
+  +7.6 ps at TT, +12.9 ps at SS;
+* lvs, routing and parasitics pass (no open), and grid, ir (1.553%),
+  clocks, electrical, corners, power, constrained, sdc, exceptions, equiv,
+  gatesim, structure, crossings, macros, placement, size and levels pass;
+* goals could judge only the outline, which passes: the run left the bench
+  out, so the bench's two figures were missing, and the check said so as
+  an error. On variant a's whole run, with the same RTL and bench, goals
+  passed;
+* drc, faults, mutants, bench, coverage, rtl, design and lock were not run
+  on h. drc passed on a's layout, which differs from h's in the wires of
+  the nets that the two ECOs routed; the rest do not read the layout.
+
+Flat timing, scan shift and targets
+-----------------------------------
+
+``make flat-timing`` on h's sign-off netlist and parasitics (through a
+folder of links, ``SIGNOFF_OUT=build/so_h``):
+
+====== ====== ========== ========== ========== ========== ==========
+corner mode   setup (ps) TNS (ps)   hold (ps)  boundary   boundary
+                                               setup (ps) hold (ps)
+====== ====== ========== ========== ========== ========== ==========
+SS     func   -134.77    -822.0     +20.72     -134.8     +43.4
+SS     shift  +6,073.3   0          +20.72     +6,073.2   +43.4
+FF     func   +101.01    0          +5.33      +197.4     +17.0
+FF     shift  +6,319.4   0          +5.33      +6,319.4   +17.0
+====== ====== ========== ========== ========== ========== ==========
+
+Hold passes everywhere now (the pre-step's delay cells). The worst setup
+paths are between the levels: ``u_release_router/rel_chain[21]`` into
+``u_bank_7`` and ``u_bank_0`` (-134.8 and -128.3 ps; 1.03 ns of slew at
+those pins, since the variants with the slew limit were not taken), then
+the write broadcast into ``u_bank_3`` and ``u_bank_4`` (-34.4 ps), then
+the top's own AXI4-Lite read paths. The same run on a's sign-off read
+-132.2 ps at SS and failed its annotation check on the three open nets.
+
+``make scan-sim-top`` on a's database shifted all 20 chains (h changes no
+scan connection). ``make targets`` on h: both levels' drop 1.990%
+(0.437 + 1.553) against 2.5%; skew across levels 69.9 ps from the mean of
+424.9 ps against 47 ps (registers 355.0 to 483.9 ps; the top's own span
+355.0 to 424.4 ps, the bank's insertion 48.7 ps, and the east banks' pins
+come about 25 ps after the west banks'). Every other target passed.
+
+Not run
+-------
+
+* a whole sign-off of h (drc, faults and mutants above);
+* the top on the late bank's views, ``make handoff`` and ``signoff run
+  --release``;
+* flat timing and sign-off of the slew-limited variants (g routed clean).
+
+Next
+----
+
+* The ready's east branch: the input buffer, ``rebuffer10519``,
+  ``rebuffer14159`` and ``rebuffer14118`` take 65 ps before the OR2
+  (variant a's sign-off path). Taking the whole tree out did not pay once
+  routed (f); a tree of two levels, one buffer for each side at the
+  branches' centres, or the pin above the middle of the gates with the
+  present tree, is the next step.
+* The slew into the banks: variant g shows that the ECO with the 320 ps
+  limit routes once every neighbour's net is routed again; it needs the
+  stage's fixed order, its sign-off and flat timing. The lasting fix is a
+  slew limit that the top's flow sees, in the top's SDC or in the bank's
+  views.
+* Skew across levels: the east banks' pins about 25 ps after the west
+  banks', and the top's own registers over 69 ps; this needs the tree.

@@ -10,50 +10,53 @@ released. The top level is `ipw_top`.
 
 ![routed top](runs/ipw_top_route.png)
 
-The routed top of top-route-14 after its ECO (535.7 x 281.3 um; drawn by
-`flow/ipw_bank/image.py` from the ECO's database): two rows of four bank
-partitions around the spine, the ingress in the west column (flops blue,
-logic orange, buffers green).
+The routed top of top-route-14 after its first ECO (535.7 x 281.3 um;
+drawn by `flow/ipw_bank/image.py` from that ECO's database): two rows of
+four bank partitions around the spine, the ingress in the west column
+(flops blue, logic orange, buffers green). The second ECO (top-eco-02)
+changed about a hundred cells and left the picture as it is.
 
 ## Status
 
-The top's figures come from top-route-14 (runs/top-route-14.rst): its
-clock tree at `2df1c81`, its routing at `b12cd4e` and its ECO at `93a8dd7`,
-on top-route-13's placement (`7594440`). The bank's come from its rebuild
-at `79bc5b0`. The bank and its late-change ECO are **signed off**. The top,
-and so the design, is **not**: its one open item is setup on one input.
-Release 1.0 has not been made.
+The top's figures come from top-eco-02, variant h (runs/top-eco-02.rst):
+the second ECO on top-route-14's routed database, at `b576fce`, which is
+also the commit that CI passed. The bank's come from its rebuild at
+`79bc5b0`. The bank and its late-change ECO are **signed off**. The top,
+and so the design, is **not**: setup misses by 3.7 ps on one input, and
+flat timing and the skew across levels are open. Release 1.0 has not been
+made.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt (`79bc5b0`) |
 | late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps | eco-late-02 (`79bc5b0`) |
-| top sign-off, before the ECO | pass | FAIL: 27 checks passed (drc, lvs, ir, levels, goals, faults among them); slack open; clocks (the nobody flag's clock-pin slew, 99.6 ps) and electrical (0.322 ns at one input buffer) failed | top-route-14 (`b12cd4e`) |
-| top sign-off, after the ECO | pass | `--only slack,clocks,electrical`: clocks and electrical pass; slack open; the full run was not made | top-route-14 ECO (`93a8dd7`) |
-| top setup, extracted | 0 or better | -30.6 ps at SS on 81 endpoints, all from the input `qm_desc_ready`; outputs pass | top-route-14 ECO |
-| top hold, extracted | 0 or better | +3.1 ps | top-route-14 ECO |
+| top sign-off | pass | not run whole on the ECO's final database: `--only` with every check but drc, faults, mutants, bench, coverage, rtl, design and lock, all passed but slack (lvs, routing, parasitics, grid, ir, clocks, electrical, levels and goals among them) | top-eco-02 h (`b576fce`) |
+| top sign-off, whole | pass | FAIL on variant a's database, 26 passed (drc, faults, mutants among them); lvs, routing and parasitics failed on three unrouted hold-cell nets, which variant h routes | top-eco-02 a |
+| top setup, extracted | 0 or better | -3.7 ps at SS on 10 endpoints (TNS -26.5 ps), all from the input `qm_desc_ready`; outputs pass | top-eco-02 h |
+| top hold, extracted | 0 or better | +0.8 ps at FF, +12.9 ps at SS | top-eco-02 h |
 | sustained ingress hold time | at least 99% | 99.18% | bank rebuilt bench |
-| egress read latency | at most 6 cycles | 6 (`goals` passes) | top-route-14 |
-| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals` passes) | top-route-14 |
-| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 1.55%, both 1.99% | top-route-14 |
-| top routing, DRC, LVS | clean | 0 routing violations, DRC and LVS pass (before the ECO; the ECO routed with 0 violations) | top-route-14 |
-| scan shift, four-state | pass | all 20 chains of the top (before the ECO) and both of the bank and late bank shift; four-state passes in CI | top-route-14, eco-late-02 |
-| flat timing | 0 or better | SS func setup -106.2 ps, between the levels (the release chain into two banks); FF hold -0.35 ps on one endpoint | top-route-14, before the ECO |
-| skew across levels | within 47 ps of the mean | 59.2 ps | top-route-14, before the ECO |
-| top on the late bank's views | pass | `--only` runs: the same slack, clocks and electrical as on the bank's own views, levels passes; after the ECO the same -30.6 ps | top-route-14 and its ECO |
+| egress read latency | at most 6 cycles | 6 (`goals` passes on variant a's whole run; h's run left the bench out, so `goals` there could judge only the outline) | top-eco-02 a |
+| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals` passes) | top-eco-02 h |
+| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 1.55%, both 1.99% | top-eco-02 h |
+| top routing, DRC, LVS | clean | routing and LVS pass; DRC passed on variant a (sampled windows), not run on h | top-eco-02 |
+| scan shift, four-state | pass | all 20 chains of the top (variant a) and both of the bank and late bank shift; four-state passes in CI | top-eco-02 a, eco-late-02 |
+| flat timing | 0 or better | SS func setup -134.8 ps on 47 endpoints, the worst between the levels (the release chain into two banks, with 1.03 ns of slew at their pins); SS shift, FF func and FF shift pass | top-eco-02 h |
+| skew across levels | within 47 ps of the mean | 69.9 ps from the mean | top-eco-02 h |
+| top on the late bank's views | pass | `--only` runs on top-route-14 and its first ECO gave the bank's figures; not run on top-eco-02 | top-route-14 |
 
 Every open item stands in `signoff/pending` with its figure. The top's
-setup misses all start at `qm_desc_ready`, whose pin is on the north edge
-over `u_bank_1` while the descriptor output stage's registers are in the
-spine; the next fix is there (runs/top-route-14.rst, Next). Known
-weaknesses are listed in `doc/weaknesses.rst` and the history of runs in
-`runs/runs.rst`.
+setup misses all start at `qm_desc_ready` and run through the east branch
+of its buffer tree; the flat timing miss is the slew that the top delivers
+into the banks, which the bank's views do not show (runs/top-eco-02.rst,
+Next). Known weaknesses are listed in `doc/weaknesses.rst` and the history
+of runs in `runs/runs.rst`.
 
 ## Test
 
 The test command is `bash .ci/run`, which calls `make ci`. It passed on
-commit `3950af6` in a clean clone with an empty HOME (about 20 minutes).
-The commit after it changes only this paragraph.
+commit `b576fce` in a clean clone with an empty HOME (about 30 minutes).
+The commits after it change only the README, the run records and the
+pending list.
 It runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
