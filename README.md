@@ -30,13 +30,13 @@ made.
 |---|---|---|---|
 | bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt (`79bc5b0`) |
 | late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps | eco-late-02 (`79bc5b0`) |
-| top sign-off | pass | not run whole on the ECO's final database: `--only` with every check but drc, faults, mutants, bench, coverage, rtl, design and lock, all passed but slack (lvs, routing, parasitics, grid, ir, clocks, electrical, levels and goals among them) | top-eco-02 h (`b576fce`) |
+| top sign-off | pass | not run whole on the ECO's final database: `--only` with every check but drc, faults, mutants, bench, coverage, rtl, design and lock, all passed (lvs, routing, parasitics, grid, ir, clocks, electrical and levels among them) but slack, which is open, and goals, which could judge only the outline without the bench and so failed | top-eco-02 h (`b576fce`) |
 | top sign-off, whole | pass | FAIL on variant a's database, 26 passed (drc, faults, mutants among them); lvs, routing and parasitics failed on three unrouted hold-cell nets, which variant h routes | top-eco-02 a |
 | top setup, extracted | 0 or better | -3.7 ps at SS on 10 endpoints (TNS -26.5 ps), all from the input `qm_desc_ready`; outputs pass | top-eco-02 h |
 | top hold, extracted | 0 or better | +0.8 ps at FF, +12.9 ps at SS | top-eco-02 h |
 | sustained ingress hold time | at least 99% | 99.18% | bank rebuilt bench |
 | egress read latency | at most 6 cycles | 6 (`goals` passes on variant a's whole run; h's run left the bench out, so `goals` there could judge only the outline) | top-eco-02 a |
-| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals` passes) | top-eco-02 h |
+| outline | bank 12,331 um2, top 150,709 um2 | as frozen (the outline items of `goals` pass) | top-eco-02 h |
 | static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 1.55%, both 1.99% | top-eco-02 h |
 | top routing, DRC, LVS | clean | routing and LVS pass; DRC passed on variant a (sampled windows), not run on h | top-eco-02 |
 | scan shift, four-state | pass | all 20 chains of the top (variant a) and both of the bank and late bank shift; four-state passes in CI | top-eco-02 a, eco-late-02 |
