@@ -10,11 +10,10 @@ released. The top level is `ipw_top`.
 
 ![routed top](runs/ipw_top_route.png)
 
-The routed top of top-route-14 after its first ECO (535.7 x 281.3 um;
-drawn by `flow/ipw_bank/image.py` from that ECO's database): two rows of
-four bank partitions around the spine, the ingress in the west column
-(flops blue, logic orange, buffers green). The second ECO (top-eco-02)
-changed about a hundred cells and left the picture as it is.
+The routed top after its second ECO, top-eco-02 variant h (535.7 x
+281.3 um; drawn by `flow/ipw_bank/image.py` from that ECO's database): two
+rows of four bank partitions around the spine, the ingress in the west
+column (flops blue, logic orange, buffers green).
 
 ## Status
 
