@@ -82,10 +82,12 @@ BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 # such neighbour's net, in um of half perimeter, that is routed again, $(9)
 # a script of the level's own that runs ahead of the repairs, $(10) 1 to let
 # setup repair insert buffers, $(11) a slew limit in ps for the whole design
-# (IPW_ECO_MAX_SLEW, read by the top's pre-script). It runs again when
+# (IPW_ECO_MAX_SLEW, read by the top's pre-script), $(12) 1 to give the
+# banks' clock trunk a root buffer a side (IPW_ECO_CLOCK_TRUNK, read by the
+# top's pre-script). It runs again when
 # the script, the source database or a setting changes.
 define eco_stage
-	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10) $(11))"; \
+	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10) $(11) $(12))"; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "$@: up to date"; \
 	else \
@@ -93,7 +95,7 @@ define eco_stage
 	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
 	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
 	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) IPW_ECO_NEIGHBOUR_SPAN_UM=$(8) \
-	    IPW_ECO_PRE_TCL=$(9) IPW_ECO_SETUP_BUFFERING=$(10) IPW_ECO_MAX_SLEW=$(11) && \
+	    IPW_ECO_PRE_TCL=$(9) IPW_ECO_SETUP_BUFFERING=$(10) IPW_ECO_MAX_SLEW=$(11) IPW_ECO_CLOCK_TRUNK=$(12) && \
 	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
 	  $(1) do-6_report do-gds && \
 	  echo "$$stamp" > $(3)/eco.stamp; \
@@ -256,22 +258,44 @@ TOP_ECO_SETUP_BUFFERING = 1
 TOP_ECO_NEIGHBOUR_UM = 1.0
 # A neighbour's net longer than this (half perimeter of its pins) keeps its
 # wires: rerouted, the write broadcast came back 52 ps slower (top-route-13).
-TOP_ECO_NEIGHBOUR_SPAN_UM = 100
+# The first round, which buffers some 400 nets for the slew limit, reroutes
+# every neighbour's net: with the limit and 100 um, detailed routing stopped
+# on DRT-1231 twice (runs/top-eco-02.rst, variants b and c).
+TOP_ECO_NEIGHBOUR_SPAN_UM = 10000
 # A slew limit in ps for the whole design, ahead of the ECO's repairs, so
-# that the nets into the banks are buffered (flow/ipw_top/eco_pre.tcl). With
-# 320 it put 717 buffers on 408 nets, and detailed routing then stopped on
-# DRT-1231 (runs/top-eco-02.rst, variants b and c); the top's ECO database
-# was built without it.
-TOP_ECO_MAX_SLEW =
+# that the nets into the banks are buffered (flow/ipw_top/eco_pre.tcl): the
+# bank's views show the top no slew limit at their pins, and flat timing's
+# worst miss was 1.03 ns of slew into two banks (top-eco-02). With 320 it
+# puts 717 buffers on 408 nets.
+TOP_ECO_MAX_SLEW = 320
+# 1 gives the banks' clock trunk a root buffer for each side, so that each
+# drives one side's wire (flow/ipw_top/eco_pre.tcl).
+TOP_ECO_CLOCK_TRUNK = 1
 TOP_ECO_VARIANT = eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO_VARIANT)
 
-# The top as signed off and handed off: the routed top after its ECO
-TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
-
-.PHONY: top-eco
+.PHONY: top-eco top-eco2
 top-eco: top-final
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT),$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM),$(TOP_ECO_PRE_TCL),$(TOP_ECO_SETUP_BUFFERING),$(TOP_ECO_MAX_SLEW))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT),$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM),$(TOP_ECO_PRE_TCL),$(TOP_ECO_SETUP_BUFFERING),$(TOP_ECO_MAX_SLEW),$(TOP_ECO_CLOCK_TRUNK))
+
+# A second round on the first round's routed database, for what that round
+# left: its own hold repair with every net extracted, and the drivers of the
+# nets over the slew limit sized up (flow/ipw_top/eco2_pre.tcl). The common
+# slew repair is off, since it stopped on a net whose incremental global
+# route reached 1 of its 23 pins (RSZ-0074), and setup repair only sizes.
+# Few cells change, so only the neighbours' nets within 100 um are routed
+# again.
+TOP_ECO2_SETUP_MARGIN = 5
+TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_pre.tcl
+TOP_ECO2_VARIANT = eco2
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO2_VARIANT)
+
+top-eco2: top-eco
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO2_VARIANT) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),,$(TOP_ECO2_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),100,$(TOP_ECO2_PRE_TCL),,$(TOP_ECO_MAX_SLEW),)
+
+# The top as signed off and handed off: the routed top after its two ECO rounds
+TOP_FINAL_RESULTS = $(TOP_ECO2_RESULTS)
+TOP_FINAL_VARIANT = $(TOP_ECO2_VARIANT)
 
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v
@@ -281,9 +305,9 @@ top-clean:
 
 # Top views for chip integration, from the routed top after its ECO, one
 # corner a session
-top-abstract: top-eco
+top-abstract: top-eco2
 	for corner in slow typ fast; do \
-	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipw_bank_typ.lib' \
 	    IPW_ABSTRACT_SOURCE=6_final IPW_SDC=$(CURDIR)/sdc/ipw_top.sdc \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -314,7 +338,7 @@ signoff-late: signoff-bank
 	  { tail -40 $(LOGS)/signoff_late.log; exit 1; }
 
 signoff-top: signoff-bank
-	$(MAKE) --no-print-directory top-eco $(FULL) > $(LOGS)/top_flow.log 2>&1
+	$(MAKE) --no-print-directory top-eco2 $(FULL) > $(LOGS)/top_flow.log 2>&1
 	signoff run signoff/ipw_top.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_top.log 2>&1 || \
 	  { tail -40 $(LOGS)/signoff_top.log; exit 1; }
 

@@ -139,13 +139,14 @@ so, with the commit.
   above its buffer tree's first branches (x 230.1 um); ``flow/ipw_top/pins.tcl`` still puts it at the west
   end, so a rebuild of the top's floorplan places it there again and the
   ECO moves it again. The pin order in the hand-off LEF is the ECO's;
-* the top's ECO takes out the buffers on ``qm_desc_ready``'s tree that
-  drive a single buffer within 5 um (six at top-eco-02) and leaves the rest
-  of the tree that the flow built; taking out the whole tree, so that one
-  BUFx16f drives the 25 gates, read 19 ps better on placement estimates but
-  routed to 94 um of M2 to M4, and the flow's final report read -68.4 ps
-  against -18.4 ps (top-eco-02, variant f). The setup repair that follows
-  in the same ECO times the nets it makes without parasitics;
+* the top's ECO builds ``qm_desc_ready``'s tree again with two levels: the
+  gates that take the ready, split at their median x, get one BUFx12f each
+  at their centre, behind the input buffer (top-eco-03). The tree that the
+  flow built is gone; taking out the whole tree, so that one BUFx16f drove
+  the 25 gates, read 19 ps better on placement estimates but routed to
+  94 um of M2 to M4, and the flow's final report read -68.4 ps against
+  -18.4 ps (top-eco-02, variant f). The setup repair that follows in the
+  same ECO times the nets it makes without parasitics;
 * an ECO that buffers many nets at the top (408 nets, 717 buffers, for the
   slew limit) stopped twice in detailed routing with DRT-1231 on
   ``u_desc_queue/entry[338]/SI``, a pin whose own net spans 1.6 um; the

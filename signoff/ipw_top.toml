@@ -8,7 +8,7 @@ patience = 4
 # on the routed top before its ECO takes -D top_final=.../base.
 [vars]
 bank_views = "build/flow/ipw_bank/results/asap7/ipw_bank/eco"
-top_final = "build/flow/ipw_top/results/asap7/ipw_top/eco"
+top_final = "build/flow/ipw_top/results/asap7/ipw_top/eco2"
 
 [files]
 synth = "build/flow/ipw_top/results/asap7/ipw_top/base/1_synth.v"

@@ -159,7 +159,6 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set pin_count [llength $taken]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
@@ -210,10 +209,17 @@ $input_buffer setLocation [expr {$pin_x - [[$input_buffer getMaster] getWidth] /
 puts [format "eco_pre.tcl: [$input_buffer getName] as BUFx16f from x %.3f to %.3f um" \
   [expr {double($x) / $dbu}] [expr {double([lindex [$input_buffer getLocation] 0]) / $dbu}]]
 
-# Buffers that drive one buffer within 5 um, on the ready's way to its
-# registers, go; the buffer after takes their input net.
-set reach [expr {round(5.0 * $dbu)}]
-set removed 0
+# The ready's tree
+# With the pin above the tree, sign-off's last ten setup misses (-3.7 ps,
+# top-eco-02 variant h) ran through the tree's east branch: the input buffer
+# and three buffers in a row, 65 ps at SS, before the OR2. Taking the whole
+# tree out, so that the input buffer drove the 25 gates itself, read
+# -68.4 ps once routed (variant f): its one net took 94 um of M2 to M4. The
+# tree is built again with two levels: the gates that take the ready, split
+# at their median x, get one buffer each at their centre, and the input
+# buffer drives those two. Every buffer of the old tree goes.
+set gates {}
+set tree_cells {}
 set front [list $tree_net]
 while {[llength $front] > 0} {
   set next {}
@@ -221,44 +227,109 @@ while {[llength $front] > 0} {
     foreach iterm [ipw_eco_loads $net] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isSequential] || [$master getType] ne "CORE"} {
-        continue
-      }
-      set out [$inst findITerm Y]
-      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-        continue
-      }
-      set out_net [$out getNet]
-      set loads [ipw_eco_loads $out_net]
-      set single [expr {[string match BUF* [$master getName]] && [llength $loads] == 1 \
-        && [llength [$inst getITerms]] <= 4}]
-      if {$single} {
-        set after [[lindex $loads 0] getInst]
-        lassign [$inst getLocation] ax ay
-        lassign [$after getLocation] bx by
-        set single [expr {[string match BUF* [[$after getMaster] getName]] \
-          && abs($ax - $bx) + abs($ay - $by) <= $reach}]
-      }
-      if {$single} {
-        set load [lindex $loads 0]
-        $load disconnect
-        $load connect $net
-        puts "eco_pre.tcl: [$inst getName] ([$master getName]) taken out before [[$load getInst] getName]"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out_net
-        incr removed
-        lappend next $net
-      } elseif {[string match BUF* [$master getName]] || [string match clone* [$inst getName]] \
-          || [string match rebuffer* [$inst getName]]} {
-        lappend next $out_net
+      if {[string match BUF* [$master getName]] && ![$master isSequential] && [$master getType] eq "CORE"} {
+        lappend tree_cells $inst
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        lappend gates $iterm
       }
     }
   }
-  set front [lsort -unique $next]
+  set front $next
 }
-puts "eco_pre.tcl: $removed single-load buffers taken out on the ready's way"
+if {[llength $gates] < 2} {
+  error "eco_pre.tcl: the ready's tree reaches [llength $gates] gates"
+}
+foreach iterm $gates {
+  $iterm disconnect
+}
+set tree_nets {}
+foreach inst $tree_cells {
+  lappend tree_nets [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+}
+foreach net $tree_nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
+    error "eco_pre.tcl: [$net getName] keeps a pin once the ready's tree is gone"
+  }
+  odb::dbNet_destroy $net
+}
+set ordered {}
+foreach iterm $gates {
+  lappend ordered [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+}
+set ordered [lsort -integer -index 0 $ordered]
+set half [expr {[llength $ordered] / 2}]
+set side_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+foreach side {west east} part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $part {
+    lassign [[[lindex $entry 1] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $part]}]
+  set y [expr {$sum_y / [llength $part]}]
+  set inst [odb::dbInst_create $block $side_master eco_ready_$side]
+  set net [odb::dbNet_create $block eco_ready_${side}_net]
+  [$inst findITerm A] connect $tree_net
+  [$inst findITerm Y] connect $net
+  foreach entry $part {
+    [lindex $entry 1] connect $net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "eco_pre.tcl: eco_ready_$side (BUFx12f) at %.3f %.3f um drives %d gates" \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $part]]
+}
+puts "eco_pre.tcl: the ready's tree of [llength $tree_cells] buffers taken out, [llength $gates] gates behind two buffers"
 report_worst_slack -max
 report_worst_slack -min
+
+# The banks' clock trunk, where asked (IPW_ECO_CLOCK_TRUNK = 1)
+# make targets on variant h put the east banks' clock pins 21 to 22 ps after
+# the west banks' (221.2 to 222.0 ps against 192.3 to 200.4 ps at SS), and
+# the registers of both levels 69.9 ps from their mean against 47 ps. The
+# trunk is symmetric in place, but its wires are not in load: the root's
+# one net to both sides carries 53 fF on 253 um, and the east buffer's net
+# 27.2 fF against the west's 17.1 fF on the same 123 um of M4, so the east
+# buffer's input reads 135 ps of slew against 104 ps and 40 ps of delay
+# from the root's output against 28 ps. The east side gets a root buffer of
+# its own beside the first, on the clk port's net, so that each root drives
+# one side's wire.
+if {[env_var_or_empty IPW_ECO_CLOCK_TRUNK] eq "1"} {
+  set root [$block findInst bank_clk_root]
+  set east [$block findInst bank_clk_east]
+  if {$root eq "NULL" || $east eq "NULL"} {
+    error "eco_pre.tcl: no bank clock trunk root or east buffer"
+  }
+  set port_net [[$root findITerm A] getNet]
+  set east_root [odb::dbInst_create $block [$root getMaster] bank_clk_root_east]
+  set east_net [odb::dbNet_create $block bank_clk_root_east_net]
+  $east_net setSigType CLOCK
+  [$east_root findITerm A] connect $port_net
+  [$east_root findITerm Y] connect $east_net
+  [$east findITerm A] disconnect
+  [$east findITerm A] connect $east_net
+  lassign [$root getLocation] x y
+  $east_root setLocation [expr {$x + [[$root getMaster] getWidth]}] $y
+  $east_root setPlacementStatus PLACED
+  # The west side's net is made anew too, so that the stage routes it again.
+  set west [$block findInst bank_clk_west]
+  set root_net [[$root findITerm Y] getNet]
+  set west_net [odb::dbNet_create $block bank_clk_root_west_net]
+  $west_net setSigType CLOCK
+  foreach iterm [list [$root findITerm Y] [$west findITerm A]] {
+    $iterm disconnect
+    $iterm connect $west_net
+  }
+  if {[llength [$root_net getITerms]] > 0} {
+    error "eco_pre.tcl: [$root_net getName] keeps a pin"
+  }
+  odb::dbNet_destroy $root_net
+  puts "eco_pre.tcl: bank_clk_east driven by bank_clk_root_east beside bank_clk_root, from [$port_net getName]"
+}
 
 # Slew at the banks' inputs
 # The bank's timing view has scalar setup and hold constraints and no slew

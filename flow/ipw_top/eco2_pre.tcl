@@ -1,0 +1,111 @@
+# Top ECO, second round, ahead of the common repairs (flow/common/eco_timing.tcl)
+#
+# The first round (flow/ipw_top/eco_pre.tcl) at top-eco-03 gave sign-off
+# setup met in both modes at every corner, and left two things:
+# * hold -0.6 ps at FF on one endpoint, qm_rel_chain[10] into
+#   u_release_router/u_port/held_data[12], which the first round's hold step
+#   had not taken since the slew buffers that came after it made the path
+#   faster;
+# * four pins over the 320 ps slew limit at SS, the inputs of two buffers
+#   that the first round's slew repair had put on long nets (wire15211/A
+#   355.9 ps, wire14766/A 350.7 ps), timed there before their nets had
+#   wires.
+#
+# Here every net has the first round's extracted parasitics, so the hold
+# repair runs first, before any change, and the slew limit is set again for
+# the common slew repair that follows.
+
+read_sdc $::env(IPW_FLOW_SDC)
+if {[info exists ::env(IPW_FLOW_EXCEPTIONS)]} {
+  read_sdc $::env(IPW_FLOW_EXCEPTIONS)
+}
+read_spef $::env(IPW_ECO_SOURCE)/6_final.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold: delay cells where a path is within 3 ps of a miss at either corner,
+# as the first round's margin
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 3 -verbose
+set_dont_use [get_lib_cells */HB*]
+report_worst_slack -max
+report_worst_slack -min
+
+# Slew
+# The common slew repair stops on this database: it builds each net's tree
+# from the incremental global route, which reached 1 of the 23 pins of a net
+# into the banks (RSZ-0074 at this round's first attempt). The driver of
+# each net over the limit is sized up instead, buffers only; a net with
+# another driver is an error. The round runs without the common repair
+# (IPW_ECO_REPAIR_DESIGN empty, in the Makefile).
+if {[env_var_or_empty IPW_ECO_MAX_SLEW] eq ""} {
+  error "eco2_pre.tcl: no slew limit (IPW_ECO_MAX_SLEW)"
+}
+set_max_transition $::env(IPW_ECO_MAX_SLEW) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set drivers {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq ""} {
+    error "eco2_pre.tcl: $name is over the slew limit and is not found"
+  }
+  # A port's slew is its budget's, which sign-off judges; the first round's
+  # sign-off passed every port.
+  if {[get_property $pin is_port]} {
+    puts "eco2_pre.tcl: port $name over the slew limit in this view, left"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver ""
+  foreach load [get_pins -of_objects $net -filter "direction == output"] {
+    set driver [get_cells -of_objects $load]
+  }
+  if {$driver eq ""} {
+    error "eco2_pre.tcl: $name is over the slew limit on a net without a cell driver"
+  }
+  set inst [$block findInst [get_full_name $driver]]
+  if {[lsearch -exact $drivers $inst] < 0} {
+    lappend drivers $inst
+  }
+}
+if {[llength $drivers] == 0 && [sta::max_slew_violation_count] > 0} {
+  error "eco2_pre.tcl: [sta::max_slew_violation_count] pins over the slew limit, none read from the report"
+}
+foreach inst $drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)} $master -> drive]} {
+    error "eco2_pre.tcl: [$inst getName] ($master) drives a net over the slew limit and is no buffer"
+  }
+  set target [expr {$drive < 6 ? "BUFx6f_ASAP7_75t_SL" : ($drive < 12 ? "BUFx12f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL")}]
+  if {$target eq $master} {
+    error "eco2_pre.tcl: [$inst getName] is a $master already and its net is over the slew limit"
+  }
+  $inst swapMaster [$db findMaster $target]
+  puts "eco2_pre.tcl: [$inst getName] from $master to $target"
+}
+puts "eco2_pre.tcl: [llength $drivers] buffers sized up for slew, [sta::max_slew_violation_count] pins over $::env(IPW_ECO_MAX_SLEW) ps left"
+
+# Congestion
+# The incremental global route of the first round's database ends with
+# GRT-0116 (congestion) at this round's second attempt, with 18 cells
+# changed and 422 nets to route, and an earlier attempt found a net whose
+# global route reached 1 of its 23 pins: the global router's model of the
+# database that the first round routed in detail is congested where its
+# 717 slew buffers stand. The nets are routed in detail and judged there
+# (the stage's open-net check, then sign-off's routing and lvs), so this
+# round lets the incremental global route end with congestion.
+rename global_route ipw_eco2_global_route
+proc global_route {args} {
+  if {[lsearch -exact $args -end_incremental] >= 0} {
+    lappend args -allow_congestion
+    puts "eco2_pre.tcl: the incremental global route may end with congestion"
+  }
+  ipw_eco2_global_route {*}$args
+}
