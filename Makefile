@@ -279,12 +279,14 @@ top-eco: top-final
 	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT),$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM),$(TOP_ECO_PRE_TCL),$(TOP_ECO_SETUP_BUFFERING),$(TOP_ECO_MAX_SLEW),$(TOP_ECO_CLOCK_TRUNK))
 
 # A second round on the first round's routed database, for what that round
-# left: its own hold repair with every net extracted, and the drivers of the
-# nets over the slew limit sized up (flow/ipw_top/eco2_pre.tcl). The common
+# left: the buffers into the banks' slow data inputs sized up, its own hold
+# repair with every net extracted, and the drivers of the nets over the slew
+# limit sized up (flow/ipw_top/eco2_pre.tcl). The common
 # slew repair is off, since it stopped on a net whose incremental global
 # route reached 1 of its 23 pins (RSZ-0074), and setup repair only sizes.
-# Few cells change, so only the neighbours' nets within 100 um are routed
-# again.
+# Only the neighbours' nets within 100 um are routed again: the longer ones
+# keep their wires, since the write broadcast's came back slower when routed
+# again (top-route-13).
 TOP_ECO2_SETUP_MARGIN = 5
 TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_pre.tcl
 TOP_ECO2_VARIANT = eco2

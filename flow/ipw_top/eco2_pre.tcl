@@ -1,7 +1,7 @@
 # Top ECO, second round, ahead of the common repairs (flow/common/eco_timing.tcl)
 #
 # The first round (flow/ipw_top/eco_pre.tcl) at top-eco-03 gave sign-off
-# setup met in both modes at every corner, and left two things:
+# setup met in both modes at every corner, and left three things:
 # * hold -0.6 ps at FF on one endpoint, qm_rel_chain[10] into
 #   u_release_router/u_port/held_data[12], which the first round's hold step
 #   had not taken since the slew buffers that came after it made the path
@@ -9,17 +9,113 @@
 # * four pins over the 320 ps slew limit at SS, the inputs of two buffers
 #   that the first round's slew repair had put on long nets (wire15211/A
 #   355.9 ps, wire14766/A 350.7 ps), timed there before their nets had
-#   wires.
+#   wires;
+# * flat timing -64.4 ps at SS on the write broadcast into two banks, where
+#   slow edges reach the banks' pins (Bank inputs, below).
 #
-# Here every net has the first round's extracted parasitics, so the hold
-# repair runs first, before any change, and the slew limit is set again for
-# the common slew repair that follows.
+# Here every net has the first round's extracted parasitics. The buffers
+# into the slow bank inputs are sized up first, hold is repaired after them,
+# and the drivers of the nets over the design's slew limit are sized up
+# last; the common slew repair is off (Slew, below).
 
 read_sdc $::env(IPW_FLOW_SDC)
 if {[info exists ::env(IPW_FLOW_EXCEPTIONS)]} {
   read_sdc $::env(IPW_FLOW_EXCEPTIONS)
 }
 read_spef $::env(IPW_ECO_SOURCE)/6_final.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Bank inputs
+# Flat timing on the first round's sign-off netlist and parasitics missed by
+# 64.4 ps at SS, all 42 endpoints the write broadcast into u_bank_3 and
+# u_bank_4: u_write_launch/wr_data[164] reached the bank's pin through three
+# BUFx3 placement buffers and two BUFx2 buffers of the slew repair (268 ps in
+# the two), and the bank's hold delay cell behind the pin took 180.2 ps with
+# 182 ps of slew at its input. The bank was signed off with a BUFx4 on each
+# input and no wire, and its views carry no slew limit, so neither the
+# top's flow nor its sign-off sees what a slow edge costs inside it. Here
+# every bank data input over 150 ps at SS has the buffers of its chain
+# below BUFx6 sized up to BUFx6f, from the pin back to the first cell that
+# is not a buffer. The clock, reset, scan and tied inputs are left: the
+# scan inputs' shift paths want no speed.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set bank_slew_limit 150
+set bank_skip {^(clk|rst_n|scan_en|scan_in.*|bank_id.*)$}
+set bank_pins 0
+set bank_slow {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ipw_bank"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {![$iterm isInputSignal] || [regexp $bank_skip [$mterm getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr bank_pins
+    set pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
+    if {$pin eq ""} {
+      error "eco2_pre.tcl: [$inst getName]/[$mterm getName] is not found in timing"
+    }
+    if {[get_property $pin slew_max] > $bank_slew_limit && [lsearch -exact $bank_slow $net] < 0} {
+      lappend bank_slow $net
+    }
+  }
+}
+proc ipw_eco2_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set bank_sized [dict create]
+set bank_other [dict create]
+foreach net $bank_slow {
+  set seen 0
+  while {$net ne "NULL" && $seen < 12} {
+    incr seen
+    set driver [ipw_eco2_net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx([0-9]+)} $master -> drive]} {
+      dict set bank_other [$inst getName] $master
+      break
+    }
+    if {$drive < 6} {
+      dict set bank_sized [$inst getName] $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set target [$db findMaster BUFx6f_ASAP7_75t_SL]
+dict for {name inst} $bank_sized {
+  set master [[$inst getMaster] getName]
+  $inst swapMaster $target
+  puts "eco2_pre.tcl: bank input chain $name from $master to BUFx6f_ASAP7_75t_SL"
+}
+set bank_left 0
+foreach net $bank_slow {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "ipw_bank" && [$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] > $bank_slew_limit} {
+        incr bank_left
+      }
+    }
+  }
+}
+puts "eco2_pre.tcl: [llength $bank_slow] of $bank_pins bank data inputs over $bank_slew_limit ps, [dict size $bank_sized] buffers sized up, [dict size $bank_other] chains start at a cell that is not a buffer, $bank_left bank inputs of those nets over $bank_slew_limit ps left"
 report_worst_slack -max
 report_worst_slack -min
 
