@@ -84,10 +84,11 @@ BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 # setup repair insert buffers, $(11) a slew limit in ps for the whole design
 # (IPW_ECO_MAX_SLEW, read by the top's pre-script), $(12) 1 to give the
 # banks' clock trunk a root buffer a side (IPW_ECO_CLOCK_TRUNK, read by the
-# top's pre-script). It runs again when
+# top's pre-script), $(13) a slew limit in ps at the banks' data inputs
+# (IPW_ECO_BANK_SLEW, read by the top's second pre-script). It runs again when
 # the script, the source database or a setting changes.
 define eco_stage
-	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10) $(11) $(12))"; \
+	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10) $(11) $(12) $(13))"; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "$@: up to date"; \
 	else \
@@ -95,7 +96,7 @@ define eco_stage
 	  $(1) run RUN_SCRIPT=flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
 	    IPW_ECO_SOURCE=$(CURDIR)/$(2) IPW_ECO_SETUP_MARGIN=$(5) IPW_ECO_HOLD_MARGIN=$(6) \
 	    IPW_ECO_KEEPOUT='$(4)' IPW_ECO_NEIGHBOUR_UM=$(7) IPW_ECO_NEIGHBOUR_SPAN_UM=$(8) \
-	    IPW_ECO_PRE_TCL=$(9) IPW_ECO_SETUP_BUFFERING=$(10) IPW_ECO_MAX_SLEW=$(11) IPW_ECO_CLOCK_TRUNK=$(12) && \
+	    IPW_ECO_PRE_TCL=$(9) IPW_ECO_SETUP_BUFFERING=$(10) IPW_ECO_MAX_SLEW=$(11) IPW_ECO_CLOCK_TRUNK=$(12) IPW_ECO_BANK_SLEW=$(13) && \
 	  cp $(2)/6_final.sdc $(3)/6_final.sdc && \
 	  $(1) do-6_report do-gds && \
 	  echo "$$stamp" > $(3)/eco.stamp; \
@@ -288,12 +289,16 @@ top-eco: top-final
 # keep their wires, since the write broadcast's came back slower when routed
 # again (top-route-13).
 TOP_ECO2_SETUP_MARGIN = 5
+TOP_ECO2_NEIGHBOUR_SPAN_UM = 100
+# The buffers into the banks' data inputs over this slew (ps) are sized up
+# (empty: none): the bank was signed off with a BUFx4 on each input.
+TOP_ECO2_BANK_SLEW = 150
 TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_pre.tcl
 TOP_ECO2_VARIANT = eco2
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO2_VARIANT)
 
 top-eco2: top-eco
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO2_VARIANT) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),,$(TOP_ECO2_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),100,$(TOP_ECO2_PRE_TCL),,$(TOP_ECO_MAX_SLEW),)
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO2_VARIANT) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),,$(TOP_ECO2_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO2_PRE_TCL),,$(TOP_ECO_MAX_SLEW),,$(TOP_ECO2_BANK_SLEW))
 
 # The top as signed off and handed off: the routed top after its two ECO rounds
 TOP_FINAL_RESULTS = $(TOP_ECO2_RESULTS)

@@ -38,84 +38,89 @@ report_worst_slack -min
 # every bank data input over 150 ps at SS has the buffers of its chain
 # below BUFx6 sized up to BUFx6f, from the pin back to the first cell that
 # is not a buffer. The clock, reset, scan and tied inputs are left: the
-# scan inputs' shift paths want no speed.
+# scan inputs' shift paths want no speed. The limit is IPW_ECO_BANK_SLEW
+# (ps; empty: the step is left out).
 set block [ord::get_db_block]
 set db [ord::get_db]
-set bank_slew_limit 150
-set bank_skip {^(clk|rst_n|scan_en|scan_in.*|bank_id.*)$}
-set bank_pins 0
-set bank_slow {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ipw_bank"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {![$iterm isInputSignal] || [regexp $bank_skip [$mterm getName]]} {
+set bank_slew_limit [env_var_or_empty IPW_ECO_BANK_SLEW]
+if {$bank_slew_limit ne ""} {
+  set bank_skip {^(clk|rst_n|scan_en|scan_in.*|bank_id.*)$}
+  set bank_pins 0
+  set bank_slow {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ipw_bank"} {
       continue
     }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    incr bank_pins
-    set pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
-    if {$pin eq ""} {
-      error "eco2_pre.tcl: [$inst getName]/[$mterm getName] is not found in timing"
-    }
-    if {[get_property $pin slew_max] > $bank_slew_limit && [lsearch -exact $bank_slow $net] < 0} {
-      lappend bank_slow $net
-    }
-  }
-}
-proc ipw_eco2_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-set bank_sized [dict create]
-set bank_other [dict create]
-foreach net $bank_slow {
-  set seen 0
-  while {$net ne "NULL" && $seen < 12} {
-    incr seen
-    set driver [ipw_eco2_net_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx([0-9]+)} $master -> drive]} {
-      dict set bank_other [$inst getName] $master
-      break
-    }
-    if {$drive < 6} {
-      dict set bank_sized [$inst getName] $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-set target [$db findMaster BUFx6f_ASAP7_75t_SL]
-dict for {name inst} $bank_sized {
-  set master [[$inst getMaster] getName]
-  $inst swapMaster $target
-  puts "eco2_pre.tcl: bank input chain $name from $master to BUFx6f_ASAP7_75t_SL"
-}
-set bank_left 0
-foreach net $bank_slow {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "ipw_bank" && [$iterm isInputSignal]} {
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[get_property $pin slew_max] > $bank_slew_limit} {
-        incr bank_left
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {![$iterm isInputSignal] || [regexp $bank_skip [$mterm getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      incr bank_pins
+      set pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
+      if {$pin eq ""} {
+        error "eco2_pre.tcl: [$inst getName]/[$mterm getName] is not found in timing"
+      }
+      if {[get_property $pin slew_max] > $bank_slew_limit && [lsearch -exact $bank_slow $net] < 0} {
+        lappend bank_slow $net
       }
     }
   }
+  proc ipw_eco2_net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+  set bank_sized [dict create]
+  set bank_other [dict create]
+  foreach net $bank_slow {
+    set seen 0
+    while {$net ne "NULL" && $seen < 12} {
+      incr seen
+      set driver [ipw_eco2_net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUFx([0-9]+)} $master -> drive]} {
+        dict set bank_other [$inst getName] $master
+        break
+      }
+      if {$drive < 6} {
+        dict set bank_sized [$inst getName] $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set target [$db findMaster BUFx6f_ASAP7_75t_SL]
+  dict for {name inst} $bank_sized {
+    set master [[$inst getMaster] getName]
+    $inst swapMaster $target
+    puts "eco2_pre.tcl: bank input chain $name from $master to BUFx6f_ASAP7_75t_SL"
+  }
+  set bank_left 0
+  foreach net $bank_slow {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "ipw_bank" && [$iterm isInputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $bank_slew_limit} {
+          incr bank_left
+        }
+      }
+    }
+  }
+  puts "eco2_pre.tcl: [llength $bank_slow] of $bank_pins bank data inputs over $bank_slew_limit ps, [dict size $bank_sized] buffers sized up, [dict size $bank_other] chains start at a cell that is not a buffer, $bank_left bank inputs of those nets over $bank_slew_limit ps left"
+} else {
+  puts "eco2_pre.tcl: no slew limit at the banks' inputs (IPW_ECO_BANK_SLEW)"
 }
-puts "eco2_pre.tcl: [llength $bank_slow] of $bank_pins bank data inputs over $bank_slew_limit ps, [dict size $bank_sized] buffers sized up, [dict size $bank_other] chains start at a cell that is not a buffer, $bank_left bank inputs of those nets over $bank_slew_limit ps left"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -204,4 +209,75 @@ proc global_route {args} {
     puts "eco2_pre.tcl: the incremental global route may end with congestion"
   }
   ipw_eco2_global_route {*}$args
+}
+
+# Detailed routing
+# An ECO's detailed routing can stop with DRT-1231 on a pin of a cell that
+# did not change: u_desc_queue/entry[338]/SI stopped variants b and c of
+# top-eco-02 and variant i of top-eco-03 in round 1, and this round's first
+# run with the bank inputs' sizing in its second pass. The pins named in the
+# log have the wires of their cells' and their neighbours' nets (within
+# 2 um) taken out, which the routed guides then route again, and detailed
+# routing runs again, at most twice more; any other error stops the stage.
+rename detailed_route ipw_eco2_detailed_route
+proc detailed_route {args} {
+  set log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "eco_timing"}].log]
+  set block [ord::get_db_block]
+  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set handled {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {ipw_eco2_detailed_route {*}$args} message options]} {
+      return
+    }
+    if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
+      return -options $options $message
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[lsearch -exact $handled $pin] < 0} {
+        lappend pins $pin
+        lappend handled $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      puts "eco2_pre.tcl: DRT-1231 with no new pin in $log"
+      return -options $options $message
+    }
+    set nets [dict create]
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco2_pre.tcl: DRT-1231 on $pin, whose cell is not found"
+      }
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+    set taken 0
+    foreach net [dict keys $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    puts "eco2_pre.tcl: detailed routing stopped on DRT-1231 at [join $pins {, }]; [dict size $nets] nets around, $taken with wires taken out; attempt [expr {$attempt + 1}]"
+  }
 }
