@@ -292,7 +292,7 @@ TOP_ECO2_SETUP_MARGIN = 5
 TOP_ECO2_NEIGHBOUR_SPAN_UM = 100
 # The buffers into the banks' data inputs over this slew (ps) are sized up
 # (empty: none): the bank was signed off with a BUFx4 on each input.
-TOP_ECO2_BANK_SLEW = 150
+TOP_ECO2_BANK_SLEW =
 TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_pre.tcl
 TOP_ECO2_VARIANT = eco2
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO2_VARIANT)

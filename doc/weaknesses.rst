@@ -151,6 +151,29 @@ so, with the commit.
   slew limit) stopped twice in detailed routing with DRT-1231 on
   ``u_desc_queue/entry[338]/SI``, a pin whose own net spans 1.6 um; the
   stage has no retry that clears the wires around such a pin;
+* the top's second ECO round (``flow/ipw_top/eco2_pre.tcl``) lets its
+  incremental global route end with congestion (GRT-0116 had stopped it
+  with 18 cells changed), so its global route is judged only by detailed
+  routing and by sign-off's routing and lvs, where the flow's own global
+  routing stops on overflow; the common slew repair stops on the routed top
+  with RSZ-0074 (an incremental global route that reached 1 of a net's 23
+  pins), so that round sizes the drivers of slow nets instead;
+* the slew at the banks' data inputs is held to 150 ps only by the top's
+  second ECO round, by sizing buffers on each input's chain: a chain that
+  starts at a cell that is not a buffer keeps its driver, and the top's
+  SDC, its flow before the ECO and the bank's views carry no such limit;
+* the second ECO round retries detailed routing after DRT-1231 by taking
+  out the wires around the pins that its log names. The pin
+  ``u_desc_queue/entry[338]/SI`` stopped four ECO routings; why it loses
+  its access point was not found;
+* legalization in the top's first ECO round moved one cell 113.8 um (its
+  largest displacement), which was not traced;
+* the top's tree balances the banks' registers against the top's with the
+  midpoint of the bank view's shortest and longest clock paths (192.7 ps,
+  ``flow/ipw_top/cts_post.tcl``), while the bank's registers sit 229.3 ps
+  behind its pin on average, so the banks' registers come about 37 ps after
+  the top's, and the east column's pins about 25 ps after the west's: the
+  skew across levels reads 70.0 ps against 47 ps (top-eco-03);
 * ``make targets`` takes the top's drop from its own analysis, and leaves
   no register out of the clock window, when the top's sign-off report is
   missing, instead of failing as unable to judge.
