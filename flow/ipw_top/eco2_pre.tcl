@@ -212,72 +212,30 @@ proc global_route {args} {
 }
 
 # Detailed routing
-# An ECO's detailed routing can stop with DRT-1231 on a pin of a cell that
-# did not change: u_desc_queue/entry[338]/SI stopped variants b and c of
-# top-eco-02 and variant i of top-eco-03 in round 1, and this round's first
-# run with the bank inputs' sizing in its second pass. The pins named in the
-# log have the wires of their cells' and their neighbours' nets (within
-# 2 um) taken out, which the routed guides then route again, and detailed
-# routing runs again, at most twice more; any other error stops the stage.
+# Detailed routing must end with no violation: the common stage stops only
+# on a net without wires. An earlier form of this round retried detailed
+# routing in the same session after DRT-1231 (on u_desc_queue/entry[338]/SI,
+# the pin of three earlier stops), with the wires around the pin taken out:
+# its variant b ran the retry through 64 iterations at 1,358 violations and
+# wrote its database. A stop on DRT-1231 now ends the stage, and so do
+# violations left in the router's report.
 rename detailed_route ipw_eco2_detailed_route
 proc detailed_route {args} {
-  set log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "eco_timing"}].log]
-  set block [ord::get_db_block]
-  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-  set handled {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {ipw_eco2_detailed_route {*}$args} message options]} {
-      return
-    }
-    if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
-      return -options $options $message
-    }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    set pins {}
-    foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      if {[lsearch -exact $handled $pin] < 0} {
-        lappend pins $pin
-        lappend handled $pin
-      }
-    }
-    if {[llength $pins] == 0} {
-      puts "eco2_pre.tcl: DRT-1231 with no new pin in $log"
-      return -options $options $message
-    }
-    set nets [dict create]
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco2_pre.tcl: DRT-1231 on $pin, whose cell is not found"
-      }
-      set box [$inst getBBox]
-      set x0 [expr {[$box xMin] - $reach}]
-      set y0 [expr {[$box yMin] - $reach}]
-      set x1 [expr {[$box xMax] + $reach}]
-      set y1 [expr {[$box yMax] + $reach}]
-      foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets $net 1
-          }
-        }
-      }
-    }
-    set taken 0
-    foreach net [dict keys $nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr taken
-      }
-    }
-    puts "eco2_pre.tcl: detailed routing stopped on DRT-1231 at [join $pins {, }]; [dict size $nets] nets around, $taken with wires taken out; attempt [expr {$attempt + 1}]"
+  ipw_eco2_detailed_route {*}$args
+  set index [lsearch -exact $args -output_drc]
+  if {$index < 0} {
+    error "eco2_pre.tcl: detailed routing without a violation report (-output_drc)"
   }
+  set report [lindex $args [expr {$index + 1}]]
+  if {![file exists $report]} {
+    error "eco2_pre.tcl: no violation report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all -line {^violation type:} $text]
+  if {$count > 0} {
+    error "eco2_pre.tcl: detailed routing left $count violations ($report)"
+  }
+  puts "eco2_pre.tcl: detailed routing left no violation ($report)"
 }
