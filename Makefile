@@ -285,14 +285,17 @@ top-eco: top-final
 # limit sized up (flow/ipw_top/eco2_pre.tcl). The common
 # slew repair is off, since it stopped on a net whose incremental global
 # route reached 1 of its 23 pins (RSZ-0074), and setup repair only sizes.
-# Only the neighbours' nets within 100 um are routed again: the longer ones
-# keep their wires, since the write broadcast's came back slower when routed
-# again (top-route-13).
+# Every neighbour's net is routed again, as in the first round: with only
+# those within 100 um (the rest keeping their wires, since the write
+# broadcast's had come back slower when routed again at top-route-13),
+# detailed routing stopped on DRT-1231 at u_desc_queue/entry[338]/SI
+# (top-eco-03, round 2 b), and with all of them it ended clean (c).
 TOP_ECO2_SETUP_MARGIN = 5
-TOP_ECO2_NEIGHBOUR_SPAN_UM = 100
+TOP_ECO2_NEIGHBOUR_SPAN_UM = 10000
 # The buffers into the banks' data inputs over this slew (ps) are sized up
-# (empty: none): the bank was signed off with a BUFx4 on each input.
-TOP_ECO2_BANK_SLEW =
+# (empty: none): the bank was signed off with a BUFx4 on each input, and
+# flat timing's misses between the levels went with it (top-eco-03, c).
+TOP_ECO2_BANK_SLEW = 150
 TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_pre.tcl
 TOP_ECO2_VARIANT = eco2
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO2_VARIANT)

@@ -162,10 +162,15 @@ so, with the commit.
   second ECO round, by sizing buffers on each input's chain: a chain that
   starts at a cell that is not a buffer keeps its driver, and the top's
   SDC, its flow before the ECO and the bank's views carry no such limit;
-* the second ECO round retries detailed routing after DRT-1231 by taking
-  out the wires around the pins that its log names. The pin
-  ``u_desc_queue/entry[338]/SI`` stopped four ECO routings; why it loses
-  its access point was not found;
+* the pin ``u_desc_queue/entry[338]/SI`` stopped five ECO routings with
+  DRT-1231 (top-eco-02 b and c, top-eco-03 i and round 2 b and its first
+  run); why it loses its access point was not found, and a retry in the
+  same session, with the wires around it taken out, ended at 1,358
+  violations;
+* the common ECO stage (``flow/common/eco_timing.tcl``) stops on a net
+  without wires but not on violations that detailed routing leaves: only
+  the top's second round checks the router's report. The bank's ECO and
+  the top's first round are judged there by sign-off's drc and routing;
 * legalization in the top's first ECO round moved one cell 113.8 um (its
   largest displacement), which was not traced;
 * the top's tree balances the banks' registers against the top's with the

@@ -86,6 +86,14 @@ top-route-14, sign-off    b12cd4e   ipw_top  signed    -31.2    see text -10.6  
 top-route-14, ECO         93a8dd7   ipw_top  partial   -30.6    -1,201   +3.1     0         0     148,586    see text
 top-eco-02 a, sign-off    see text  ipw_top  signed    -5.2     -52.5    +4.2     0         0     148,586    see text
 top-eco-02 h, sign-off    b576fce   ipw_top  partial   -3.7     -26.5    +0.8     0         n/a   148,586    see text
+top-eco-03 i              5ae3cba   ipw_top  aborted   n/a      n/a      n/a      0         984   148,586    n/a
+top-eco-03 j              5ae3cba   ipw_top  routed    -4.0     -21.7    n/a      0         0     148,586    see text
+top-eco-03 j, sign-off    5ae3cba   ipw_top  signed    +5.9     0        -0.6     0         0     148,586    see text
+bank rebuilt 2, sign-off  4482711   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
+eco-late-03, sign-off     4482711   ipw_bank signed    +10.4    0        +6.5     0         0     11,856     see text
+top-eco-03 2a             76914d7   ipw_top  routed    -4.2     -24.1    n/a      0         0     148,586    see text
+top-eco-03 2b             76914d7   ipw_top  routed    -2.6     -9.6     n/a      0         1,358 148,586    see text
+top-eco-03 2a, sign-off   see text  ipw_top  signed    +7.9     0        +1.5     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -197,3 +205,15 @@ than that RTL: the same timing figures, 41.58 mW, the bench's throughput
 Late-change-01 is the bank synthesized from a copy with the late change's
 patches (RTL patch of ``58c471c``), as ``bank-synth`` runs it. Its record is
 Late change 01, and the frozen RTL gives 10,495 cells the same way.
+
+Top-eco-03 is the third ECO on top-route-14's routed database, in two
+rounds (runs/top-eco-03.rst). Variant i of the first round stopped in
+detailed routing on DRT-1231 (984 violations after its second pass); j is
+the first round, whose routed row is the flow's final report and whose
+sign-off row is the whole run (SIGNOFF FAIL on electrical and slack, with
+slack's worst item the hold row). Bank rebuilt 2 and eco-late-03 are the
+bank and its late change rebuilt on a new machine with an empty cache, from
+a checkout of ``4482711``, with the same figures as before. Rows 2a and 2b
+are the second round's variants, their routed rows the flow's final report
+(2b's database has 1,358 routing violations); 2a's sign-off row is its
+whole run, from a checkout of ``447c9a0`` (see the record for the verdict).

@@ -10,45 +10,49 @@ released. The top level is `ipw_top`.
 
 ![routed top](runs/ipw_top_route.png)
 
-The routed top after its second ECO, top-eco-02 variant h (535.7 x
-281.3 um; drawn by `flow/ipw_bank/image.py` from that ECO's database): two
-rows of four bank partitions around the spine, the ingress in the west
-column (flops blue, logic orange, buffers green).
+The routed top after its two ECO rounds, top-eco-03 round 2 variant a
+(535.7 x 281.3 um; drawn by `flow/ipw_bank/image.py` from that round's
+database): two rows of four bank partitions around the spine, the ingress
+in the west column (flops blue, logic orange, buffers green).
 
 ## Status
 
-The top's figures come from top-eco-02, variant h (runs/top-eco-02.rst):
-the second ECO on top-route-14's routed database, at `b576fce`, which is
-also the commit that CI passed. The bank's come from its rebuild at
-`79bc5b0`. The bank and its late-change ECO are **signed off**. The top,
-and so the design, is **not**: setup misses by 3.7 ps on one input, and
-flat timing and the skew across levels are open. Release 1.0 has not been
-made.
+The figures come from top-eco-03 (runs/top-eco-03.rst): every level
+rebuilt from a clean cache on a new machine at `4482711` and the top's
+second ECO round at `76914d7` (variant a), with its whole sign-off run from
+a checkout of `447c9a0` with this pending list. The bank, the late-change
+bank and the top are **signed off** (SIGNOFF PASS each). The design is
+**not closed**: two of the project's own targets fail, flat timing across
+the levels (-63.7 ps) and the skew across levels (70.3 ps against 47 ps),
+both in `signoff/pending`. Release 1.0 has not been made.
 
 | target | required | measured | run |
 |---|---|---|---|
-| bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt (`79bc5b0`) |
-| late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps | eco-late-02 (`79bc5b0`) |
-| top sign-off | pass | not run whole on the ECO's final database: `--only` with every check but drc, faults, mutants, bench, coverage, rtl, design and lock, all passed (lvs, routing, parasitics, grid, ir, clocks, electrical and levels among them) but slack, which is open, and goals, which could judge only the outline without the bench and so failed | top-eco-02 h (`b576fce`) |
-| top sign-off, whole | pass | FAIL on variant a's database, 26 passed (drc, faults, mutants among them); lvs, routing and parasitics failed on three unrouted hold-cell nets, which variant h routes | top-eco-02 a |
-| top setup, extracted | 0 or better | -3.7 ps at SS on 10 endpoints (TNS -26.5 ps), all from the input `qm_desc_ready`; outputs pass | top-eco-02 h |
-| top hold, extracted | 0 or better | +0.8 ps at FF, +12.9 ps at SS | top-eco-02 h |
-| sustained ingress hold time | at least 99% | 99.18% | bank rebuilt bench |
-| egress read latency | at most 6 cycles | 6 (`goals` passes on variant a's whole run; h's run left the bench out, so `goals` there could judge only the outline) | top-eco-02 a |
-| outline | bank 12,331 um2, top 150,709 um2 | as frozen (the outline items of `goals` pass) | top-eco-02 h |
-| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.44%, top 1.55%, both 1.99% | top-eco-02 h |
-| top routing, DRC, LVS | clean | routing and LVS pass; DRC passed on variant a (sampled windows), not run on h | top-eco-02 |
-| scan shift, four-state | pass | all 20 chains of the top (variant a) and both of the bank and late bank shift; four-state passes in CI | top-eco-02 a, eco-late-02 |
-| flat timing | 0 or better | SS func setup -134.8 ps on 47 endpoints, the worst between the levels (the release chain into two banks, with 1.03 ns of slew at their pins); SS shift, FF func and FF shift pass | top-eco-02 h |
-| skew across levels | within 47 ps of the mean | 69.9 ps from the mean | top-eco-02 h |
-| top on the late bank's views | pass | `--only` runs on top-route-14 and its first ECO gave the bank's figures; not run on top-eco-02 | top-route-14 |
+| bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt 2 (`4482711`) |
+| late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps, 41.44 mW | eco-late-03 (`4482711`) |
+| top sign-off, whole | pass | SIGNOFF PASS, 30 checks (drc, lvs, routing, parasitics, electrical, clocks, ir, power 366.55 mW, goals, mutants, faults among them) | top-eco-03 2a |
+| top setup, extracted | 0 or better | +7.9 ps at SS, +76.1 ps at TT, +102.5 ps at FF; shift over 6.3 ns | top-eco-03 2a |
+| top hold, extracted | 0 or better | +1.5 ps at FF, +8.2 ps at TT, +8.0 ps at SS, in both modes | top-eco-03 2a |
+| sustained ingress hold time | at least 99% | 99.18% | top-eco-03 2a sign-off bench |
+| egress read latency | at most 6 cycles | 6 (`bench_read_latency_cycles`, judged by `goals`) | top-eco-03 2a |
+| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals`) | top-eco-03 2a |
+| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.437%, top 1.734%, both 2.171% | top-eco-03 2a, `make targets` |
+| top routing, DRC, LVS | clean | routing and LVS pass; DRC clean on 314 of 1,566 windows | top-eco-03 2a |
+| scan shift, four-state | pass | all 20 chains of the routed top and both of the routed bank shift; four-state passes | top-eco-03 2a |
+| flat timing | 0 or better | SS func setup -63.7 ps on 52 endpoints, all the write broadcast into u_bank_3 and u_bank_4; SS shift, FF func and FF shift pass (hold +4.5 ps at FF) | top-eco-03 2a |
+| skew across levels | within 47 ps of the mean | 70.3 ps from the mean | top-eco-03 2a, `make targets` |
+| top on the late bank's views | pass | `--only slack,clocks,electrical,levels` on the late bank's views passes with the same figures (+7.9 ps, +1.5 ps); flat timing with the late bank's netlist and parasitics: SS func -64.0 ps on 51 endpoints (the same write broadcast), the other three runs pass | top-eco-03 2a |
 
-Every open item stands in `signoff/pending` with its figure. The top's
-setup misses all start at `qm_desc_ready` and run through the east branch
-of its buffer tree; the flat timing miss is the slew that the top delivers
-into the banks, which the bank's views do not show (runs/top-eco-02.rst,
-Next). Known weaknesses are listed in `doc/weaknesses.rst` and the history
-of runs in `runs/runs.rst`.
+Every open item stands in `signoff/pending` with its figure and cause. The
+flat timing miss is the slow edge that the top delivers into the east
+column's banks, which the bank's views do not show to the top: sizing the
+buffers on each slow bank input (round 2, variant b) took it to -5.4 ps
+with the boundary at +1.3 ps, but that database's detailed routing stopped
+on DRT-1231 and its retry left 1,358 violations, so it is not the top's
+database. The skew comes from the top's tree, which balances the banks
+with the midpoint of the bank view's clock paths rather than the bank's
+register mean (runs/top-eco-03.rst, Next). Known weaknesses are listed in
+`doc/weaknesses.rst` and the history of runs in `runs/runs.rst`.
 
 ## Test
 
