@@ -94,6 +94,8 @@ eco-late-03, sign-off     4482711   ipw_bank signed    +10.4    0        +6.5   
 top-eco-03 2a             76914d7   ipw_top  routed    -4.2     -24.1    n/a      0         0     148,586    see text
 top-eco-03 2b             76914d7   ipw_top  routed    -2.6     -9.6     n/a      0         1,358 148,586    see text
 top-eco-03 2a, sign-off   see text  ipw_top  signed    +7.9     0        +1.5     0         0     148,586    see text
+top-eco-03 2c             447c9a0   ipw_top  routed    -2.1     -7.1     n/a      0         0     148,586    see text
+top-eco-03 2c, sign-off   deef432   ipw_top  signed    +6.4     0        +1.7     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -216,4 +218,7 @@ bank and its late change rebuilt on a new machine with an empty cache, from
 a checkout of ``4482711``, with the same figures as before. Rows 2a and 2b
 are the second round's variants, their routed rows the flow's final report
 (2b's database has 1,358 routing violations); 2a's sign-off row is its
-whole run, from a checkout of ``447c9a0`` (see the record for the verdict).
+whole run, from a checkout of ``447c9a0`` (SIGNOFF PASS once the pending
+row for slack was taken out). Row 2c is the variant with every neighbour's
+net rerouted, the top's database since; its sign-off row is its whole run,
+SIGNOFF PASS with 30 checks.

@@ -27,16 +27,16 @@ ipw_bank_eco,timed_endpoints,10103
 ipw_bank_eco,wire_length_um,142888
 ipw_top,bench_read_latency_cycles,6
 ipw_top,bench_throughput_pct,99.18
-ipw_top,cell_area_um2,7084.64
+ipw_top,cell_area_um2,7178.89
 ipw_top,core_area_um2,148586
 ipw_top,die_area_um2,150708
 ipw_top,excepted_endpoints,50
 ipw_top,exceptions,7
-ipw_top,hold_slack_ns,0.001512
+ipw_top,hold_slack_ns,0.001694
 ipw_top,multicycles,3
 ipw_top,period_ns,0.941
-ipw_top,power_mw,366.548
-ipw_top,setup_slack_ns,0.007915
+ipw_top,power_mw,367.494
+ipw_top,setup_slack_ns,0.006386
 ipw_top,synth_cells,36454
 ipw_top,timed_endpoints,42773
-ipw_top,wire_length_um,927444
+ipw_top,wire_length_um,921748

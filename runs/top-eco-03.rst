@@ -296,7 +296,27 @@ nets c routed again; the top's sign-off, with the bank's views,
 passes it. ``signoff run --only slack,electrical`` on c passed both (30
 and 13 items).
 
-C-WHOLE
+Sign-off of round 2 (c)
+-----------------------
+
+c was made the round's database (copied to ``eco2``; the Makefile's
+``TOP_ECO2_BANK_SLEW = 150`` and ``TOP_ECO2_NEIGHBOUR_SPAN_UM = 10000``
+match its stamp) and signed off whole, ``-j 10 --record``, from a checkout
+of ``deef432``: **SIGNOFF PASS ipw_top, 30 passed**, in 34 minutes. Setup
++6.4 ps at SS, +74.7 ps at TT, +101.6 ps at FF (shift over 6.3 ns); hold
++7.1 ps at SS, +7.9 ps at TT, +1.7 ps at FF in both modes; drc 0 on 314 of
+1,566 windows; ir 1.729% (12.1 mV); power 367.49 mW (a: 366.55 mW).
+
+Flat timing on c's sign-off netlist and parasitics gave the figures of the
+table above to the hundredth. ``make targets`` on c: skew across levels
+69.6 ps from the mean of 433.3 ps (registers 363.7 to 489.6 ps; top 363.7
+to 432.8 ps, mean 403.5; bank pins 204.8 to 215.1 ps west, 226.7 to
+227.7 ps east), failed; both levels' drop 2.165% (0.437 + 1.729), passed.
+``make scan-sim-top`` shifted all 20 chains of c. Flat timing with the late
+bank's netlist and parasitics on c (the top's flow views): SS func
+-6.25 ps on 13 endpoints (boundary +4.7 ps), the other three runs pass
+(hold +3.90 ps at FF). ``make handoff`` in this session ran on a, before c
+was taken; it was not run again.
 
 Not run
 -------

@@ -10,7 +10,7 @@ released. The top level is `ipw_top`.
 
 ![routed top](runs/ipw_top_route.png)
 
-The routed top after its two ECO rounds, top-eco-03 round 2 variant a
+The routed top after its two ECO rounds, top-eco-03 round 2 variant c
 (535.7 x 281.3 um; drawn by `flow/ipw_bank/image.py` from that round's
 database): two rows of four bank partitions around the spine, the ingress
 in the west column (flops blue, logic orange, buffers green).
@@ -18,48 +18,49 @@ in the west column (flops blue, logic orange, buffers green).
 ## Status
 
 The figures come from top-eco-03 (runs/top-eco-03.rst): every level
-rebuilt from a clean cache on a new machine at `4482711` and the top's
-second ECO round at `76914d7` (variant a), with its whole sign-off run from
-a checkout of `447c9a0` with this pending list. The bank, the late-change
-bank and the top are **signed off** (SIGNOFF PASS each). The design is
-**not closed**: two of the project's own targets fail, flat timing across
-the levels (-63.7 ps) and the skew across levels (70.3 ps against 47 ps),
-both in `signoff/pending`. Release 1.0 has not been made.
+rebuilt from a clean cache on a new machine at `4482711`, the top's second
+ECO round at `447c9a0` (variant c, which the Makefile builds), and its whole
+sign-off run from a checkout of `deef432`. The bank, the late-change bank
+and the top are **signed off** (SIGNOFF PASS each). The design is **not
+closed**: two of the project's own targets fail, flat timing across the
+levels (-5.9 ps, inside the top) and the skew across levels (69.6 ps
+against 47 ps), both in `signoff/pending`. Release 1.0 has not been made.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank sign-off | pass | SIGNOFF PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | bank rebuilt 2 (`4482711`) |
 | late-change bank sign-off | pass | SIGNOFF PASS, 29 checks; setup +10.4 ps, hold +6.5 ps, 41.44 mW | eco-late-03 (`4482711`) |
-| top sign-off, whole | pass | SIGNOFF PASS, 30 checks (drc, lvs, routing, parasitics, electrical, clocks, ir, power 366.55 mW, goals, mutants, faults among them) | top-eco-03 2a |
-| top setup, extracted | 0 or better | +7.9 ps at SS, +76.1 ps at TT, +102.5 ps at FF; shift over 6.3 ns | top-eco-03 2a |
-| top hold, extracted | 0 or better | +1.5 ps at FF, +8.2 ps at TT, +8.0 ps at SS, in both modes | top-eco-03 2a |
-| sustained ingress hold time | at least 99% | 99.18% | top-eco-03 2a sign-off bench |
-| egress read latency | at most 6 cycles | 6 (`bench_read_latency_cycles`, judged by `goals`) | top-eco-03 2a |
-| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals`) | top-eco-03 2a |
-| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.437%, top 1.734%, both 2.171% | top-eco-03 2a, `make targets` |
-| top routing, DRC, LVS | clean | routing and LVS pass; DRC clean on 314 of 1,566 windows | top-eco-03 2a |
-| scan shift, four-state | pass | all 20 chains of the routed top and both of the routed bank shift; four-state passes | top-eco-03 2a |
-| flat timing | 0 or better | SS func setup -63.7 ps on 52 endpoints, all the write broadcast into u_bank_3 and u_bank_4; SS shift, FF func and FF shift pass (hold +4.5 ps at FF) | top-eco-03 2a |
-| skew across levels | within 47 ps of the mean | 70.3 ps from the mean | top-eco-03 2a, `make targets` |
-| top on the late bank's views | pass | `--only slack,clocks,electrical,levels` on the late bank's views passes with the same figures (+7.9 ps, +1.5 ps); flat timing with the late bank's netlist and parasitics: SS func -64.0 ps on 51 endpoints (the same write broadcast), the other three runs pass | top-eco-03 2a |
+| top sign-off, whole | pass | SIGNOFF PASS, 30 checks (drc, lvs, routing, parasitics, electrical, clocks, ir, power 367.49 mW, goals, mutants, faults among them); variant a passed its whole run too | top-eco-03 2c |
+| top setup, extracted | 0 or better | +6.4 ps at SS, +74.7 ps at TT, +101.6 ps at FF; shift over 6.3 ns | top-eco-03 2c |
+| top hold, extracted | 0 or better | +1.7 ps at FF, +7.9 ps at TT, +7.1 ps at SS, in both modes | top-eco-03 2c |
+| sustained ingress hold time | at least 99% | 99.18% | top-eco-03 2c sign-off bench |
+| egress read latency | at most 6 cycles | 6 (`bench_read_latency_cycles`, judged by `goals`) | top-eco-03 2c |
+| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals`) | top-eco-03 2c |
+| static drop | 0.5% bank, 2.0% top, 2.5% both | bank 0.437%, top 1.729%, both 2.165% | top-eco-03 2c, `make targets` |
+| top routing, DRC, LVS | clean | routing and LVS pass; DRC clean on 314 of 1,566 windows | top-eco-03 2c |
+| scan shift, four-state | pass | all 20 chains of the routed top (2c) and both of the routed bank shift; four-state passes | top-eco-03 2a, 2c |
+| flat timing | 0 or better | SS func setup -5.9 ps on 12 endpoints, all `qm_desc_ready` into the descriptor output stage, inside the top; every path between the levels meets timing (+4.8 ps at SS); SS shift, FF func and FF shift pass (hold +3.9 ps at FF) | top-eco-03 2c, sign-off's netlist and SPEF |
+| skew across levels | within 47 ps of the mean | 69.6 ps from the mean (363.7 to 489.6 ps) | top-eco-03 2c, `make targets` |
+| top on the late bank's views | pass | on 2a, `--only slack,clocks,electrical,levels` passes with the same figures; flat timing with the late bank on 2c (flow's views): SS func -6.3 ps on 13 endpoints, the boundary +4.7 ps, the other three runs pass | top-eco-03 2a, 2c |
 
 Every open item stands in `signoff/pending` with its figure and cause. The
-flat timing miss is the slow edge that the top delivers into the east
-column's banks, which the bank's views do not show to the top: sizing the
-buffers on each slow bank input (round 2, variant b) took it to -5.4 ps
-with the boundary at +1.3 ps, but that database's detailed routing stopped
-on DRT-1231 and its retry left 1,358 violations, so it is not the top's
-database. The skew comes from the top's tree, which balances the banks
-with the midpoint of the bank view's clock paths rather than the bank's
-register mean (runs/top-eco-03.rst, Next). Known weaknesses are listed in
+flat timing miss between the levels was the slow edge that the top
+delivered into the east column's banks, which the bank's views do not show
+to the top: the second ECO round sizes 1,575 buffers on the slow bank
+inputs, which took the boundary from -63.7 ps (variant a, signed off too)
+to +4.8 ps. What is left is ``qm_desc_ready`` into the descriptor output
+stage, 5.9 ps short in flat timing while the top's sign-off passes it. The
+skew comes from the top's tree, which balances the banks with the midpoint
+of the bank view's clock paths rather than the bank's register mean
+(runs/top-eco-03.rst, Next). Known weaknesses are listed in
 `doc/weaknesses.rst` and the history of runs in `runs/runs.rst`.
 
 ## Test
 
 The test command is `bash .ci/run`, which calls `make ci`. It passed on
-commit `b576fce` in a clean clone with an empty HOME (about 30 minutes).
-The commits after it change only the README, the run records and the
-pending list.
+commit `deef432` in a clean clone with an empty HOME (13 minutes, beside a
+sign-off run). The commits after it change only the README, the run
+records, the pending list and the layout picture.
 It runs, with eight flow threads:
 
 * `signoff run --only lock,design,bench,coverage,mutants` on `ipw_top` and
