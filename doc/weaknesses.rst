@@ -178,7 +178,7 @@ so, with the commit.
   ``flow/ipw_top/cts_post.tcl``), while the bank's registers sit 229.3 ps
   behind its pin on average, so the banks' registers come about 37 ps after
   the top's, and the east column's pins about 25 ps after the west's: the
-  skew across levels reads 70.0 ps against 47 ps (top-eco-03);
+  skew across levels reads 69.6 ps against 47 ps (top-eco-03, round 2 c);
 * ``make targets`` takes the top's drop from its own analysis, and leaves
   no register out of the clock window, when the top's sign-off report is
   missing, instead of failing as unable to judge.

@@ -129,9 +129,11 @@ Round 2 (eco2)
   stopped on GRT-0116 at its end, with 18 cells changed and 422 nets to
   route; the nets are judged in detailed routing and by sign-off's routing
   and lvs;
-* detailed routing that stops on DRT-1231 has the wires of the nets around
-  the pins that the log names (cells within 2 um) taken out and runs again,
-  at most twice more.
+* detailed routing must end with an empty violation report, and a stop on
+  DRT-1231 ends the stage (``447c9a0``). From ``76914d7`` to then, a stop
+  on DRT-1231 had the wires of the nets around the pins that the log named
+  (cells within 2 um) taken out and ran again in the same session; variant
+  b below shows that this did not work.
 
 Rebuild on a new machine
 ------------------------
@@ -177,7 +179,8 @@ b       150 ps                         848 of 4,096 bank data inputs over 150 ps
 Both had the same hold and slew steps: hold from -0.28 ps to +3.22 ps on 4
 endpoints (the ECO's view), and 12 buffers (a) or 2 (b) sized up for the
 design's slew limit, with the output ports over 320 ps left (20 in a).
-Variant a is the round's database (copied to ``eco2``). The retry was
+Variant a was then the round's database (copied to ``eco2``; c took its
+place later, below). The retry was
 taken out after b (``447c9a0``): the stage now stops on DRT-1231 and on
 any violation left in the router's report. That check failed on b's report
 (1,358 violations) and passed on a's empty one; a never reached the retry

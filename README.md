@@ -48,7 +48,7 @@ flat timing miss between the levels was the slow edge that the top
 delivered into the east column's banks, which the bank's views do not show
 to the top: the second ECO round sizes 1,575 buffers on the slow bank
 inputs, which took the boundary from -63.7 ps (variant a, signed off too)
-to +4.8 ps. What is left is ``qm_desc_ready`` into the descriptor output
+to +4.8 ps. What is left is `qm_desc_ready` into the descriptor output
 stage, 5.9 ps short in flat timing while the top's sign-off passes it. The
 skew comes from the top's tree, which balances the banks with the midpoint
 of the bank view's clock paths rather than the bank's register mean
