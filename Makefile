@@ -300,11 +300,14 @@ TOP_ECO2_NEIGHBOUR_SPAN_UM = 10000
 # flat timing's misses between the levels went with it (top-eco-03, c).
 TOP_ECO2_BANK_SLEW = 150
 TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_pre.tcl
+# Round 2 runs at the thread count that variant c ran at (top-eco-03), since
+# detailed routing's result may follow the thread count.
+TOP_ECO2_CORES = 6
 TOP_ECO2_VARIANT = eco2
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO2_VARIANT)
 
 top-eco2: top-eco
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO2_VARIANT) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),,$(TOP_ECO2_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO2_PRE_TCL),,$(TOP_ECO_MAX_SLEW),,$(TOP_ECO2_BANK_SLEW))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO2_VARIANT) NUM_CORES=$(TOP_ECO2_CORES) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),,$(TOP_ECO2_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO2_PRE_TCL),,$(TOP_ECO_MAX_SLEW),,$(TOP_ECO2_BANK_SLEW))
 
 # The top as signed off and handed off: the routed top after its two ECO rounds
 TOP_FINAL_RESULTS = $(TOP_ECO2_RESULTS)
