@@ -313,6 +313,13 @@ top-eco2: top-eco
 TOP_FINAL_RESULTS = $(TOP_ECO2_RESULTS)
 TOP_FINAL_VARIANT = $(TOP_ECO2_VARIANT)
 
+# Pictures of the top as signed off: one at 6 pixels per um, and the
+# README's small one at 2
+.PHONY: top-image
+top-image:
+	openroad -python -no_splash flow/ipw_bank/image.py $(TOP_FINAL_RESULTS)/6_final.odb runs/ipw_top_route.png
+	openroad -python -no_splash flow/ipw_bank/image.py $(TOP_FINAL_RESULTS)/6_final.odb runs/ipw_top_small.png 2
+
 top-early: top-synth
 	signoff run signoff/ipw_top.toml --early $(TOP_RESULTS)/1_synth.v
 

@@ -236,5 +236,6 @@ the bank registers' mean behind the pin: skew across levels 56.1 and
 52.2 ps in flat timing on the flow's final views, against c's 56.4 ps.
 Neither went on to the ECO rounds; the top's database stays c. Tree
 balance 4 (clock nets on M3 to M7) reached the flow's final views; its
-skew was not measured.
+skew was not measured. The branch's commits, named in the rows above, were
+not kept when the checkout was laid anew from main.
 

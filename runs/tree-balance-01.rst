@@ -191,6 +191,12 @@ global routing with no overflow, -30.6 ps (TNS -1,448 ps) at the final
 report, detailed routing 0 violations. Its flat timing and skew were not
 measured; its database is in the branch's build cache only.
 
+The next checkout was laid anew from main alone, on a replaced machine with
+an empty cache: the branch's commits (``e7e1088``, ``49a5e93``,
+``fe0f04a``, ``e0d9ae8``) and the fourth rebuild's database are not in the
+repository or on the machine, so the attempts stand in this record in words
+and figures only.
+
 Not run this session: the closing ``make signoff`` from a clean checkout
 (its first start stopped on the ``-j2`` fault above); the ECO rounds and a
 sign-off on either attempt.

@@ -1,11 +1,11 @@
-# Picture of a placed level: openroad -python image.py LEVEL.odb OUT.png
+# Picture of a placed level: openroad -python image.py LEVEL.odb OUT.png [PIXELS_PER_UM]
 import struct
 import sys
 import zlib
 
 import odb
 
-SCALE = 6  # pixels per um
+SCALE = float(sys.argv[3]) if len(sys.argv) > 3 else 6  # pixels per um
 
 COLORS = {
     "macro": (150, 150, 160),
