@@ -132,26 +132,39 @@ bank-gate: bank-place
 	  CHECK_DESIGN=$(CURDIR)/$(BANK_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/sdc/ipw_bank.sdc \
 	  RUN_LOG_NAME_STEM=gate
 
-# The gate must fail on an SDC with a constraint that matches nothing.
+# The gate must fail on an SDC with a constraint that matches nothing, and
+# for that reason alone: one failed check, the SDC's, naming the port.
+GATE_BAD_SDC = tests/cases/gate_bad/unmatched.sdc
 bank-gate-bad:
+	@mkdir -p $(BANK_WORK)
 	@if $(BANK_FLOW) run RUN_SCRIPT=scripts/check_placed.tcl CHECK_STAGE=placed \
 	    CHECK_DESIGN=$(CURDIR)/$(BANK_RESULTS)/3_place.odb \
-	    CHECK_SDC=$(CURDIR)/tests/cases/gate_bad/unmatched.sdc RUN_LOG_NAME_STEM=gate_bad; then \
+	    CHECK_SDC=$(CURDIR)/$(GATE_BAD_SDC) RUN_LOG_NAME_STEM=gate_bad > $(BANK_WORK)/gate_bad.out 2>&1; then \
 	  echo "the placement gate passed an SDC with an unmatched constraint"; exit 1; \
 	fi
+	@grep -q "^FAIL sdc: messages while reading" $(BANK_WORK)/gate_bad.out && \
+	  grep -q "port 'bank_number' not found" $(BANK_WORK)/gate_bad.out && \
+	  grep -q "^GATE FAIL: 1 checks failed" $(BANK_WORK)/gate_bad.out || \
+	  { tail -20 $(BANK_WORK)/gate_bad.out; echo "the placement gate failed, but not on the unmatched constraint alone"; exit 1; }
 
 bank-check: bank-place
 	FLOW_HOME=$(FLOW_HOME) CHECK_DESIGN=$(BANK_RESULTS)/3_place.odb \
 	  CHECK_CONFIG=flow/ipw_bank/config.mk \
 	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
-# The bad case must fail, so this target passes only when the check does not.
+# The bad case must fail, so this target passes only when the check does
+# not, and each planted fault must be named: its FAIL lines must be those
+# listed beside the case.
+CHECK_BAD_CASE = tests/cases/check_floorplan_bad
 bank-check-bad:
-	@if FLOW_HOME=$(FLOW_HOME) CHECK_DESIGN=tests/cases/check_floorplan_bad/bank.def \
-	    CHECK_CONFIG=tests/cases/check_floorplan_bad/config.mk \
-	    openroad -exit -no_splash -no_init scripts/check_floorplan.tcl; then \
+	@mkdir -p $(BANK_WORK)
+	@if FLOW_HOME=$(FLOW_HOME) CHECK_DESIGN=$(CHECK_BAD_CASE)/bank.def \
+	    CHECK_CONFIG=$(CHECK_BAD_CASE)/config.mk \
+	    openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > $(BANK_WORK)/check_bad.out 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
+	@grep "^FAIL" $(BANK_WORK)/check_bad.out | diff $(CHECK_BAD_CASE)/expected_fails.txt - || \
+	  { echo "check_floorplan failed, but not on the planted faults as listed"; exit 1; }
 
 # Scan shift through every chain, checked against the stitch's chain report:
 # CI on the placed bank, the full build on the routed levels. The bad case
@@ -168,13 +181,19 @@ scan-sim-bank: bank-place
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift_sim.py \
 	  $(SCAN_SIM_WORK)/ipw_bank $(BANK_REPORTS)/scan_chains.rpt
 
+# The chain that the bad case breaks: its target expects chain 0 broken.
+SCAN_BAD_CHAIN = 0
 scan-sim-bank-bad: bank-place
 	SCAN_SIM_DB=$(BANK_RESULTS)/3_place.odb SCAN_SIM_DIR=$(SCAN_SIM_WORK)/ipw_bank_bad \
-	  SCAN_SIM_BREAK=0 openroad -exit -no_splash -no_init scripts/scan_shift_sim.tcl
+	  SCAN_SIM_BREAK=$(SCAN_BAD_CHAIN) openroad -exit -no_splash -no_init scripts/scan_shift_sim.tcl
 	@if FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift_sim.py \
-	    $(SCAN_SIM_WORK)/ipw_bank_bad $(BANK_REPORTS)/scan_chains.rpt; then \
+	    $(SCAN_SIM_WORK)/ipw_bank_bad $(BANK_REPORTS)/scan_chains.rpt > $(SCAN_SIM_WORK)/ipw_bank_bad.out 2>&1; then \
 	  echo "scan_shift_sim passed a broken chain"; exit 1; \
 	fi
+	@grep -q "^FAIL chain 0 on clk" $(SCAN_SIM_WORK)/ipw_bank_bad.out && \
+	  grep -q "^PASS chain 1 on clk" $(SCAN_SIM_WORK)/ipw_bank_bad.out && \
+	  grep -q "^scan_shift_sim: 1 failed" $(SCAN_SIM_WORK)/ipw_bank_bad.out || \
+	  { cat $(SCAN_SIM_WORK)/ipw_bank_bad.out; echo "scan_shift_sim failed, but not on the broken chain 0 alone"; exit 1; }
 
 scan-sim-top:
 	SCAN_SIM_DB=$(TOP_FINAL_RESULTS)/6_final.odb SCAN_SIM_DIR=$(SCAN_SIM_WORK)/ipw_top \

@@ -7,7 +7,13 @@ so, with the commit.
 
 * the bad cases of the placement gate, the floorplan check and the scan shift
   simulation pass when the check fails for any reason, not only for the
-  planted fault (the four-state and coverage bad cases do check the reason);
+  planted fault (the four-state and coverage bad cases do check the reason).
+  Fixed after ``a3f0e78``: the gate's bad case must fail on the unmatched
+  constraint alone, the floorplan check's must print the FAIL lines listed
+  beside it (``expected_fails.txt``, one per planted fault), and the scan
+  shift's must fail chain 0 alone; each was seen to fail on a case that
+  fails for another reason (a missing SDC, one planted fault taken out, the
+  other chain broken);
 * the flow repairs every failing endpoint after the tree and after global
   routing (``TNS_END_PERCENT`` 100 since ``0bc50bb``), which took 1,297 s at
   top-route-09's global routing against 1,155 s for the worst 5% at
