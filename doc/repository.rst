@@ -36,7 +36,7 @@ the scan shift simulation on both routed levels, the four-state simulation,
 flat timing across both levels in ``sta`` (``make flat-timing``, SS and FF
 in both modes) and the targets that the command does not measure
 (``make targets``). Each step logs to ``build/logs``. It runs outside CI;
-from a clean checkout it took about 3 hours at eight flow threads
+from a clean checkout it took 3 h 56 min at eight flow threads
 (closing 02, ``runs/closing-02.rst``). ``make -j2 signoff`` builds the late
 change beside the top.
 
@@ -45,6 +45,10 @@ bank's late change, and collects the frozen databases, GDS, LEF, Liberty
 views (slow, typical, fast), netlist, SPEF and SDCs of each level and of the
 late bank under ``build/handoff`` with ``SHA256SUMS`` (Integration notes,
 Hand-off).
+
+After ``make signoff``, ``make signoff-top-late`` merges the top's layout
+again with the late bank's GDS (the top's database unchanged, as a variant
+``late``) and runs the top's whole sign-off on the late bank's views.
 
 A flow stage is redone when the content of its inputs changes
 (``scripts/stage_stamps.sh``), not their dates; an ECO stage when the

@@ -49,3 +49,25 @@ handoff-late:
 
 handoff-top:
 	$(call handoff_level,$(TOP_FINAL_RESULTS),ipw_top,$(HANDOFF)/ipw_top,sdc/ipw_top.sdc sdc/ipw_top_shift.sdc)
+
+# The top on the late change's bank. The top's database does not change; its
+# layout is merged again with the late bank's GDS (the flow's own GDS merge,
+# as a variant of its own), so that the top's sign-off on the late bank's
+# views reads the layout that it judges. Run after make signoff: it has no
+# prerequisites, so that it never rebuilds a level.
+TOP_LATE_VARIANT = late
+TOP_LATE_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_LATE_VARIANT)
+TOP_LATE_SIGNOFF = build/signoff/ipw_top_late
+
+.PHONY: top-late-gds signoff-top-late
+top-late-gds:
+	for file in $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.def $(BANK_LATE_RESULTS)/6_final.gds; do \
+	  test -f $$file || { echo "$$file is missing: run make signoff first"; exit 1; }; done
+	rm -rf $(TOP_LATE_RESULTS)
+	mkdir -p $(TOP_LATE_RESULTS) $(TOP_WORK)/logs/asap7/ipw_top/$(TOP_LATE_VARIANT)
+	cp $(addprefix $(TOP_FINAL_RESULTS)/6_final.,odb def v spef sdc) $(TOP_LATE_RESULTS)/
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_LATE_VARIANT) BANK_VIEWS=$(BANK_LATE_RESULTS) do-gds
+
+signoff-top-late: top-late-gds
+	signoff run signoff/ipw_top.toml -D bank_views=$(BANK_LATE_RESULTS) -D top_final=$(TOP_LATE_RESULTS) \
+	  -j $(SIGNOFF_JOBS) --out $(TOP_LATE_SIGNOFF)
