@@ -208,13 +208,42 @@ tick  frozen RTL                                 patched RTL
 4755  ``BENCH FAIL FREE[6] reads 0x004000ff``
 ===== ========================================== ================================
 
+At the top
+----------
+
+The top's database does not change. Measured at release 1.0 (closing 02,
+``runs/closing-02.rst``), on the sign-off netlists and parasitics of the top
+and of each bank:
+
+* Flat timing with the late bank in all eight places (``make flat-timing
+  FLAT_BANK_SIGNOFF=... FLAT_BANK_RESULTS=.../late``): SS functional setup
+  -6.25 ps on 13 endpoints, all ``qm_desc_ready`` into the top's descriptor
+  output stage (-5.90 ps on 12 with the signed-off bank); paths between the
+  levels +4.7 ps at SS (+4.8); SS shift, FF functional and FF shift pass,
+  hold +21.63 ps at SS and +3.90 ps at FF, as with the signed-off bank.
+* The count write-back register's worst paths through the top
+  (``FLAT_REPORT_FROM='u_bank_*/u_count/count_write*'``):
+
+  =============================== ================ =============
+  figure, flat timing             signed-off bank  late change
+  =============================== ================ =============
+  setup at SS, worst of 8 banks   +233.5 ps        +199.4 ps
+  its endpoint                    walk buffer      lane 0 queue
+  hold at FF, worst of 8 banks    +42.6 ps         +51.7 ps
+  =============================== ================ =============
+
+  Both levels agree within 1.1 ps with the bank's own figures above.
+* The top's whole sign-off on the late bank's views, with the top's layout
+  merged again with the late bank's GDS (``make signoff-top-late``):
+  SIGNOFF PASS with 31 checks, setup +6.4 ps and hold +1.7 ps as on the
+  signed-off bank, power 367.56 mW.
+
 What was not checked
 --------------------
 
-* The count write-back path and the bank's other paths through the top in
-  flat timing with the late bank. Not yet run.
-* The top's sign-off on the late bank's views. Not yet run, and the top
-  still takes the signed-off bank's views.
+* Each of the late bank's paths one by one through the top in flat timing:
+  only the worst paths from the count write-back register and the flat
+  runs' worst paths and boundary (below) were read.
 * The hazard run through the sign-off command. The bench already has the
   twelve runs that sign-off allows, so coverage and mutants do not see the
   new compare.

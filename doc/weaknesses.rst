@@ -32,7 +32,9 @@ so, with the commit.
   top-eco-03 round 2 c. Its first start from a clean checkout (``1899f41``,
   ``make -j2 signoff``) stopped within a minute in the bank's floorplan, since
   the flow's own makefile is not safe under ``make -j``; the flow is called
-  with ``-j1`` since ``edb4549``;
+  with ``-j1`` since ``edb4549``. Fixed: ``make -j2 signoff`` ran end to end
+  from a clean clone of ``94f54d4`` in 3 h 56 min (closing 02), and repeated
+  c's figures;
 * the flow's make rules rebuild from synthesis when an RTL file is newer than
   the results: editing RTL while a run of the top goes on restarts its later
   steps from synthesis (seen once, at top-route-03's final stage, stopped
@@ -219,4 +221,11 @@ so, with the commit.
   timing first;
 * ``make targets`` takes the top's drop from its own analysis, and leaves
   no register out of the clock window, when the top's sign-off report is
-  missing, instead of failing as unable to judge.
+  missing, instead of failing as unable to judge;
+* the top's GDS, as built and handed off, holds the signed-off bank's
+  layout; the top's layout with the late bank's is built only by ``make
+  top-late-gds`` after ``make signoff``, and ``make handoff`` does not
+  gather it (closing 02);
+* the tree-balance attempts at the skew across levels (branch
+  ``tree-balance``) were lost with the checkout that held them; only their
+  records remain (runs/tree-balance-01.rst).

@@ -103,6 +103,12 @@ tree balance 3, tree      fe0f04a   ipw_top  tree      -98.6    n/a      +9.8   
 tree balance 3, routed    fe0f04a   ipw_top  global    -61.9    -5,112   n/a      0         n/a   148,586    see text
 tree balance 3, final     fe0f04a   ipw_top  routed    -47.1    -2,492   n/a      0         0     148,586    see text
 tree balance 4, final     e0d9ae8   ipw_top  routed    -30.6    -1,448   n/a      0         0     148,586    see text
+closing-02, bank          94f54d4   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
+closing-02, late bank     94f54d4   ipw_bank signed    +10.4    0        +6.5     0         0     11,856     see text
+closing-02, top final     94f54d4   ipw_top  routed    -41.7    -2,064   n/a      0         0     148,586    see text
+closing-02, top ECO 1     94f54d4   ipw_top  routed    -4.0     -21.7    n/a      0         0     148,586    see text
+closing-02, top ECO 2     94f54d4   ipw_top  routed    -2.1     -7.1     n/a      0         0     148,586    see text
+closing-02, top           94f54d4   ipw_top  signed    +6.4     0        +1.7     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -238,4 +244,10 @@ Neither went on to the ECO rounds; the top's database stays c. Tree
 balance 4 (clock nets on M3 to M7) reached the flow's final views; its
 skew was not measured. The branch's commits, named in the rows above, were
 not kept when the checkout was laid anew from main.
+
+Closing 02 is ``make signoff`` run once, end to end, from a clean clone of
+``94f54d4`` (release 1.0) on an empty cache (runs/closing-02.rst): every
+level repeated its signed-off figures (the bank, eco-late-03, top-route-14,
+top-eco-03 j and 2c), and the release runs of the three configurations gave
+SIGNOFF PASS.
 

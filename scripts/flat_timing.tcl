@@ -323,6 +323,30 @@ if {![dict exists $latencies clk]} {
   puts "clock: $count register clock pins in $out/clock_arrivals.tsv"
 }
 
+# Paths from chosen registers, for a run record: FLAT_REPORT_FROM is a
+# pattern (string match) on the full names of the register clock pins above,
+# and the worst setup and hold paths from the pins that match go to
+# from_setup.rpt and from_hold.rpt. A pattern that matches nothing fails.
+if {[info exists ::env(FLAT_REPORT_FROM)] && $::env(FLAT_REPORT_FROM) ne ""} {
+  set from_pins {}
+  if {[dict exists $latencies clk]} {
+    dict for {pin corners} [dict get $latencies clk] {
+      if {[string match $::env(FLAT_REPORT_FROM) [get_full_name $pin]]} {
+        lappend from_pins $pin
+      }
+    }
+  }
+  if {[llength $from_pins] == 0} {
+    fail "report from: no register clock pin matches $::env(FLAT_REPORT_FROM)"
+  } else {
+    report_checks -from $from_pins -path_delay max -group_path_count 1 -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 > $out/from_setup.rpt
+    report_checks -from $from_pins -path_delay min -group_path_count 1 -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 > $out/from_hold.rpt
+    puts "report from: [llength $from_pins] register clock pins match $::env(FLAT_REPORT_FROM)"
+  }
+}
+
 # Summary
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 if {$no_top_spef} {
