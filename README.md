@@ -71,10 +71,8 @@ late change's hazard run on the frozen and the patched RTL; the bank flow
 through placement with its placement gate, floorplan and scan check and
 scan shift simulation, each also on a bad case that must fail for its
 planted fault; and `signoff run --early` on the placed bank and the
-synthesized top. It passed on `feb8c9c` in a clean clone with an empty
-HOME (15 minutes); the commits after it add make rules outside CI
-(`top-late-gds`, `signoff-top-late`), an optional path report in flat
-timing, and documents.
+synthesized top. It passed on `75125c2` in a clean clone with an empty
+HOME (11 minutes); the commit after it changes only this line.
 
 `make signoff` builds every level from a clean checkout to GDS, the late
 change included, signs each off and runs the project's own scripts (scan
