@@ -109,6 +109,7 @@ closing-02, top final     94f54d4   ipw_top  routed    -41.7    -2,064   n/a    
 closing-02, top ECO 1     94f54d4   ipw_top  routed    -4.0     -21.7    n/a      0         0     148,586    see text
 closing-02, top ECO 2     94f54d4   ipw_top  routed    -2.1     -7.1     n/a      0         0     148,586    see text
 closing-02, top           94f54d4   ipw_top  signed    +6.4     0        +1.7     0         0     148,586    see text
+closing-02, top, late    45af015   ipw_top  signed    +6.4     0        +1.7     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -249,5 +250,6 @@ Closing 02 is ``make signoff`` run once, end to end, from a clean clone of
 ``94f54d4`` (release 1.0) on an empty cache (runs/closing-02.rst): every
 level repeated its signed-off figures (the bank, eco-late-03, top-route-14,
 top-eco-03 j and 2c), and the release runs of the three configurations gave
-SIGNOFF PASS.
+SIGNOFF PASS. Its late row is the top's whole sign-off on the late bank's
+views, its layout merged again with the late bank's GDS.
 
