@@ -71,7 +71,7 @@ late change's hazard run on the frozen and the patched RTL; the bank flow
 through placement with its placement gate, floorplan and scan check and
 scan shift simulation, each also on a bad case that must fail for its
 planted fault; and `signoff run --early` on the placed bank and the
-synthesized top. It passed on `75125c2` in a clean clone with an empty
+synthesized top. It passed on `ae8517c` in a clean clone with an empty
 HOME (11 minutes); the commit after it changes only this line.
 
 `make signoff` builds every level from a clean checkout to GDS, the late
