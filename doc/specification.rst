@@ -331,7 +331,7 @@ Changes after the freeze, each with its reason:
   with the same function cycle for cycle, so that the count's compare leaves
   the loop from the decision into the offer pops, the worst placed path of
   top-route-06 (-116.6 ps).
-* The descriptor queue's 32 entries are a packed array, with the same
+* The descriptor queue's entries are a packed array, with the same
   function cycle for cycle. As an unpacked array synthesis took them for a
   memory and rebuilt it with words paired, and sign-off's comparison of
   the final netlist with the RTL (``rtl``) found 366 registers without a
@@ -374,9 +374,12 @@ Descriptors
 ~~~~~~~~~~~
 
 Each head copy makes a descriptor when it is launched. Descriptors wait in a
-queue of 32 until their packet's last body write has been launched, then leave
+queue of 40 until their packet's last body write has been launched, then leave
 two a cycle through the north output stage. The descriptors of a closed
-packet go to the release router instead.
+packet go to the release router instead. A packet's places are reserved
+when its copies are scheduled, and 32 of them can wait for one packet's
+last body cell while the next packet reserves the other 8, so that a packet
+to every destination behind another keeps two copies a cycle.
 
 The output stage holds the output registers and one spare pair beside them,
 under the queue-manager pins. ``qm_desc_ready`` only enables the output
@@ -394,7 +397,8 @@ Release routing
 Releases enter through an input register and a skid buffer. The router takes
 up to two a cycle, merges two that name one chain, and launches them to all
 banks once the chain's bank reports space. Descriptors of a closed packet are
-routed the same way, ahead of the queue manager's releases.
+routed the same way. When a closed packet's pair and a queue-manager pair
+both wait, they take turns at each launch, so neither waits without bound.
 
 Read return
 ~~~~~~~~~~~

@@ -239,6 +239,11 @@ module ipw_tb;
   int measure_last_hold;
   int measure_starved;
 
+  // headers taken at the ingress, for the rate runs
+  bit record_headers;
+  int header_ticks[$];
+  int header_holds[$];
+
   // queue manager
   ready_mode_e desc_ready_mode;
   int desc_ready_percent;
@@ -263,6 +268,8 @@ module ipw_tb;
   bit rel_holding;
   int releases_taken;
   int first_release_tick;
+  int rel_offer_tick;
+  int rel_longest_wait;
 
   // egress
   eg_request eg_manual[$];
@@ -613,6 +620,10 @@ module ipw_tb;
     accepted_cells++;
     if (header) begin
       measure_header(entry);
+      if (record_headers) begin
+        header_ticks.push_back(tick);
+        header_holds.push_back(hold_of_cell(entry));
+      end
     end
     model.next_tag = entry.tag;
     model.next_policy = entry.policy;
@@ -621,16 +632,20 @@ module ipw_tb;
     in_holding = 0;
   endfunction
 
+  // Cycles that a packet holds the ingress, from its header
+  function automatic int hold_of_cell(cell_t entry);
+    if (entry.bytes == 0 || entry.dest == '0) begin
+      return 1;
+    end
+    return ipw_model::hold_of(ipw_model::cells_of(entry.bytes), $countones(entry.dest));
+  endfunction
+
   function automatic void measure_header(cell_t entry);
     int hold;
     if (!measuring) begin
       return;
     end
-    if (entry.bytes == 0 || entry.dest == '0) begin
-      hold = 1;
-    end else begin
-      hold = ipw_model::hold_of(ipw_model::cells_of(entry.bytes), $countones(entry.dest));
-    end
+    hold = hold_of_cell(entry);
     if (measure_start < 0) begin
       measure_start = tick;
     end else begin
@@ -851,6 +866,7 @@ module ipw_tb;
 
     // releases
     if (!rel_holding) begin
+      rel_offer_tick = tick;
       if (raw_releases.size() > 0) begin
         qm_rel_valid = 2'b01;
         qm_rel_head = {9'(rng.next()), raw_releases[0].head};
@@ -890,6 +906,9 @@ module ipw_tb;
     end
     if (releases_taken == 0) begin
       first_release_tick = tick;
+    end
+    if (tick - rel_offer_tick > rel_longest_wait) begin
+      rel_longest_wait = tick - rel_offer_tick;
     end
     if (rel_lane_raw[0]) begin
       if (raw_releases[0].counted) begin
@@ -1522,6 +1541,8 @@ module ipw_tb;
     scheduled_reset_tick = -1;
     accepted_cells = 0;
     releases_taken = 0;
+    rel_longest_wait = 0;
+    record_headers = 0;
     eg_responses = 0;
     eg_max_latency = 0;
     measure_starved = 0;
@@ -1880,8 +1901,9 @@ module ipw_tb;
     finish_run($sformatf("%s, %0d entries rewritten", model_counts(), writes));
   endtask
 
-  // Odd packets, drops, the largest packet, the register map and the north
-  // port under stalls
+  // Odd packets, drops, the largest packet, the register map, the ingress
+  // rate behind full descriptor queues, the north port under stalls and the
+  // queue manager's releases against closed packets
   task automatic run_edge();
     ipw_packet largest;
     int stale;
@@ -1909,6 +1931,8 @@ module ipw_tb;
     expect_reg(REG_CTRL, 32'h1);
     expect_reg(REG_REWRITE + 12'h4, model.rewrite_now(0)[63:32]);
     expect_reg(REG_ID, ID_VALUE);
+
+    rate_checks();
 
     // empty set and no bytes
     send_packet(100, '0, POLICY_VERIFY);
@@ -2037,6 +2061,7 @@ module ipw_tb;
     wait_for("releases", 500);
 
     descriptor_stalls();
+    closed_release_checks();
 
     // counters clear
     axi_write_reg(REG_CTRL, 32'h3);
@@ -2613,6 +2638,146 @@ module ipw_tb;
     drain();
     check_counters();
     finish_run($sformatf("%s, 4 rounds of count write-backs under reads", model_counts()));
+  endtask
+
+  // Each header taken since record_headers was set must be taken by the
+  // time the packets before it have held the ingress for max(B + 1,
+  // ceil(D / 2)) cycles each, counted from the first (requirements,
+  // Throughput), while the bench offers every cell back to back. The
+  // ingress queue may take a cell before its turn.
+  function automatic void check_schedule(string what, int packets);
+    int due;
+    int lag;
+    int late;
+    int worst;
+    if (header_ticks.size() != packets) begin
+      fail($sformatf("%s: %0d headers taken, %0d sent", what, header_ticks.size(), packets));
+    end
+    due = header_ticks[0];
+    late = 0;
+    worst = 0;
+    for (int k = 1; k < packets; k++) begin
+      due += header_holds[k - 1];
+      lag = header_ticks[k] - due;
+      if (lag > 0) begin
+        late++;
+      end
+      if (lag > worst) begin
+        worst = lag;
+      end
+    end
+    if (late > 0) begin
+      fail($sformatf("%s: %0d of %0d headers taken late, by up to %0d cycles", what, late, packets - 1, worst));
+    end
+    $display("%s: %0d headers on the schedule over %0d cycles", what, packets,
+             header_ticks[packets - 1] - header_ticks[0]);
+  endfunction
+
+  // The ingress rate behind full descriptor queues, with every bank empty: a
+  // packet to every destination with a full body, one to every destination
+  // without a body, and two to one destination, and then every pairing of
+  // body cells and destination counts in random order. Each copy is
+  // released 20 cycles after its descriptor and the queue manager takes
+  // every pair.
+  task automatic rate_checks();
+    int body_set[$] = '{0, 1, 2, 3, 5, 8, 15, 16, 17, 31, 40};
+    int dest_set[$] = '{1, 2, 3, 4, 5, 8, 15, 16, 17, 31, 32};
+    int pairs[$];
+    int pick;
+    int swap;
+    int delay_min;
+    int delay_max;
+    delay_min = release_delay_min;
+    delay_max = release_delay_max;
+    release_delay_min = 20;
+    release_delay_max = 20;
+
+    record_headers = 1;
+    send_packet(997, '1);
+    send_packet(1, '1);
+    send_packet(257, rng.dest_set(1));
+    send_packet(544, rng.dest_set(1));
+    wait_for("descriptors", 2000);
+    check_schedule("four packets", 4);
+    drain();
+
+    header_ticks.delete();
+    header_holds.delete();
+    foreach (body_set[b]) begin
+      foreach (dest_set[d]) begin
+        pairs.push_back(b * 100 + d);
+      end
+    end
+    for (int i = pairs.size() - 1; i > 0; i--) begin
+      pick = rng.range(0, i);
+      swap = pairs[i];
+      pairs[i] = pairs[pick];
+      pairs[pick] = swap;
+    end
+    foreach (pairs[i]) begin
+      send_packet(bytes_for(body_set[pairs[i] / 100]), rng.dest_set(dest_set[pairs[i] % 100]));
+    end
+    wait_for("descriptors", 8000);
+    check_schedule("mixed stream", pairs.size());
+    record_headers = 0;
+    drain();
+    check_counters();
+    release_delay_min = delay_min;
+    release_delay_max = delay_max;
+  endtask
+
+  // Releases of the queue manager against a stream of packets closed at
+  // their header, to every destination: each closed packet's descriptors
+  // are released inside the block. The queue manager's pairs must be taken
+  // within a bound while the internal releases keep coming.
+  localparam int QM_RELEASE_WAIT_LIMIT = 32;
+
+  task automatic closed_release_checks();
+    ipw_packet held[$];
+    int closed_packets;
+    int trunc_before;
+    closed_packets = 150;
+    desc_ready_mode = READY_RANDOM;
+    desc_ready_percent = 100;
+    for (int i = 0; i < 30; i++) begin
+      send_packet(bytes_for(rng.range(0, 4)), rng.dest_set(rng.range(4, 16)), POLICY_HOLD);
+    end
+    wait_for("descriptors", 2000);
+    foreach (model.live[i]) begin
+      held.push_back(model.live[i]);
+    end
+    wait_ticks(20);
+    rel_longest_wait = 0;
+
+    trunc_before = model.drop_trunc;
+    for (int i = 0; i < closed_packets; i++) begin
+      send_packet(bytes_for(rng.range(1, 8)), '1, POLICY_DELAY, 0, 0, 0);
+    end
+    wait_ticks(100);
+    foreach (held[i]) begin
+      release_packet(held[i]);
+    end
+    foreach (held[i]) begin
+      while (!held[i].dead()) begin
+        if (in_queue.size() == 0) begin
+          fail($sformatf("a queue manager's release offered at tick %0d still waits after the last closed packet",
+                         rel_offer_tick));
+        end
+        step();
+      end
+    end
+    if (rel_longest_wait > QM_RELEASE_WAIT_LIMIT) begin
+      fail($sformatf("a queue manager's release waited %0d cycles, more than %0d", rel_longest_wait,
+                     QM_RELEASE_WAIT_LIMIT));
+    end
+    wait_for("descriptors", 10 * 16 * closed_packets);
+    if (model.drop_trunc - trunc_before != closed_packets) begin
+      fail($sformatf("model counts %0d closed packets of %0d", model.drop_trunc - trunc_before, closed_packets));
+    end
+    drain();
+    check_counters();
+    $display("closed packets: %0d, the queue manager's releases taken within %0d cycles", closed_packets,
+             rel_longest_wait);
   endtask
 
   initial begin

@@ -65,7 +65,7 @@ index 67014c8..4007de0 100644
      function void released(ipw_copy copy, int cycle);
        ipw_packet packet;
 diff --git a/tb/ipw_tb.sv b/tb/ipw_tb.sv
-index 45c414f..0562baf 100644
+index f30fff5..9d5df04 100644
 --- a/tb/ipw_tb.sv
 +++ b/tb/ipw_tb.sv
 @@ -169,6 +169,9 @@ module ipw_tb;
@@ -78,15 +78,15 @@ index 45c414f..0562baf 100644
    } raw_release_t;
  
    class eg_walk;
-@@ -262,6 +265,7 @@ module ipw_tb;
+@@ -267,6 +270,7 @@ module ipw_tb;
    bit rel_lane_raw[2];
    bit rel_holding;
    int releases_taken;
 +  int raw_taken[$];
    int first_release_tick;
- 
-   // egress
-@@ -423,6 +427,7 @@ module ipw_tb;
+   int rel_offer_tick;
+   int rel_longest_wait;
+@@ -430,6 +434,7 @@ module ipw_tb;
      in_holding = 0;
      qm_copies.delete();
      raw_releases.delete();
@@ -94,10 +94,10 @@ index 45c414f..0562baf 100644
      rel_holding = 0;
      desc_held = 0;
      eg_manual.delete();
-@@ -851,11 +856,11 @@ module ipw_tb;
- 
+@@ -867,11 +872,11 @@ module ipw_tb;
      // releases
      if (!rel_holding) begin
+       rel_offer_tick = tick;
 -      if (raw_releases.size() > 0) begin
 -        qm_rel_valid = 2'b01;
 -        qm_rel_head = {9'(rng.next()), raw_releases[0].head};
@@ -111,7 +111,7 @@ index 45c414f..0562baf 100644
          rel_lane_raw[0] = 1;
          rel_lane_raw[1] = 0;
          rel_lane[0] = null;
-@@ -870,8 +875,8 @@ module ipw_tb;
+@@ -886,8 +891,8 @@ module ipw_tb;
          qm_rel_valid[lane] = rel_lane[lane] != null;
          if (rel_lane[lane] != null) begin
            qm_rel_head[lane*9 +: 9] = rel_lane[lane].head;
@@ -122,7 +122,7 @@ index 45c414f..0562baf 100644
          end else begin
            qm_rel_head[lane*9 +: 9] = 9'(rng.next());
            qm_rel_chain[lane*11 +: 11] = 11'(rng.next());
-@@ -893,9 +898,10 @@ module ipw_tb;
+@@ -912,9 +917,10 @@ module ipw_tb;
      end
      if (rel_lane_raw[0]) begin
        if (raw_releases[0].counted) begin
@@ -134,7 +134,7 @@ index 45c414f..0562baf 100644
        releases_taken++;
      end
      for (int lane = 0; lane < 2; lane++) begin
-@@ -931,6 +937,24 @@ module ipw_tb;
+@@ -950,6 +956,24 @@ module ipw_tb;
      release_entry.chain = chain;
      release_entry.nobody = nobody;
      release_entry.counted = !nobody;
@@ -159,8 +159,8 @@ index 45c414f..0562baf 100644
      raw_releases.push_back(release_entry);
    endfunction
  
-@@ -2615,6 +2639,129 @@ module ipw_tb;
-     finish_run($sformatf("%s, 4 rounds of count write-backs under reads", model_counts()));
+@@ -2780,6 +2804,129 @@ module ipw_tb;
+              rel_longest_wait);
    endtask
  
 +  // Releases that reach their chain while its last body write is still in
@@ -289,7 +289,7 @@ index 45c414f..0562baf 100644
    initial begin
      started = 0;
      failed = 0;
-@@ -2644,6 +2791,7 @@ module ipw_tb;
+@@ -2809,6 +2956,7 @@ module ipw_tb;
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
        "count_wb": run_count_wb();

@@ -1,4 +1,4 @@
-// Descriptor queue of 32 entries in front of the north output stage. Entries
+// Descriptor queue of 40 entries in front of the north output stage. Entries
 // of a packet are held until its last body write has been launched, and then
 // leave in order, two a cycle, to the output stage or, for a closed packet,
 // to the release router. Places are reserved when the copies are scheduled,
@@ -41,7 +41,12 @@ module ipw_desc_queue
   output logic empty
 );
 
-  localparam int DEPTH = 32;
+  // One packet's 32 entries wait until its last body write is launched and
+  // leave some cycles after that cell was taken, while the next packet's
+  // copies, two a cycle, reserve the other 8 places as the room flag counts
+  // them. 40 is the least even size at which a packet to every destination
+  // behind another keeps the ingress rate (the bench's rate run).
+  localparam int DEPTH = 40;
   localparam int LEVEL_W = $clog2(DEPTH) + 1;
   localparam int ENTRY_W = DEST_NUM_W + HEAD_PTR_W + BODY_PTR_W + 1 + BYTES_W;
 

@@ -1,6 +1,6 @@
 // Release router. It takes a pair of releases a cycle, either descriptors of
-// a closed packet or, when there are none, a pair from the queue manager,
-// and launches it to all banks once every bank that must count it has
+// a closed packet or a pair from the queue manager, taking turns when both
+// wait, and launches it to all banks once every bank that must count it has
 // reported space. Two releases of one chain go as a single merged one.
 module ipw_release_router
   import ipw_pkg::*;
@@ -41,6 +41,7 @@ module ipw_release_router
   logic port_take;
 
   logic use_closed;
+  logic closed_turn;
   logic [1:0] pick_valid;
   logic [1:0][HEAD_PTR_W-1:0] pick_head;
   logic [1:0][BODY_PTR_W-1:0] pick_chain;
@@ -74,8 +75,17 @@ module ipw_release_router
     .empty(empty)
   );
 
-  // pick a pair
-  assign use_closed = closed_valid[0];
+  // pick a pair: the two sources take turns while both wait, so that
+  // neither waits without bound. The turn changes only at a launch.
+  assign use_closed = closed_valid[0] && (closed_turn || !port_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed_turn <= 1'b1;
+    end else if (launch) begin
+      closed_turn <= !use_closed;
+    end
+  end
 
   always_comb begin
     if (use_closed) begin
