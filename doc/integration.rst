@@ -28,8 +28,9 @@ are asserted.
   their descriptors and pointers name cells that a core reset frees. A
   release or a read for a cell from before the reset is not detected and can
   free or return another packet's cell.
-* The AXI4-Lite master must be reset with the core too: the port does not
-  accept a transfer until two ``s_axi_aclk`` cycles after the clock resumes.
+* The AXI4-Lite master must be reset with the core too. It first samples a
+  ready high at the fourth rising edge of ``s_axi_aclk`` after the clock
+  resumes, counting the first as one.
 * ``s_axi_aresetn`` resets the AXI4-Lite port alone. Packet traffic goes on,
   and the control register, counters and rewrite table keep their values.
 * The rewrite table has no reset. Software writes every entry that a
@@ -85,7 +86,7 @@ file                            content                                         
 ``ipw_top/ipw_top_fast.lib``    timing model                                     FF
 ``ipw_top/ipw_top.v``           netlist, banks as cells, no physical-only cells
 ``ipw_top/ipw_top.spef``        parasitics of the top's own nets                 SS, TT and FF
-``ipw_top/ipw_top.sdc``         constraints                                      ``func``
+``ipw_top/ipw_top.sdc``         constraints                                      ``func`` with ``SIGNOFF_MODE=func``
 ``ipw_top/ipw_top_shift.sdc``   constraints                                      ``shift``
 ``ipw_bank/ipw_bank.odb``       routed bank after its timing ECO, as frozen
 ``ipw_bank/ipw_bank.gds``       layout
@@ -118,8 +119,10 @@ handoff`` extracts it as the final report does.
 
 The Liberty views are written with no mode set, so they hold the scan arcs
 beside the functional ones. The bank's SDC holds both modes, and
-``SIGNOFF_MODE`` (``func`` or ``shift``) in the environment selects one;
-without it the file gives the flow's constraints. Both levels' SDCs take
+``SIGNOFF_MODE`` (``func`` or ``shift``) in the environment selects one. The
+top's ``ipw_top.sdc`` is its ``func`` mode with ``SIGNOFF_MODE=func``. Without
+``SIGNOFF_MODE`` both files give the flow's constraints, which leave
+``scan_en`` free and were not signed off. Both levels' SDCs take
 the reference of their port budgets from ``at_mean_arrival`` in sign-off's
 ``sdc.tcl``, so a tool that reads them needs that file too.
 

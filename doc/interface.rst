@@ -22,8 +22,10 @@ stored once for every destination, as a head copy whose bits [63:0] are
 replaced by that destination's rewrite entry.
 
 Each packet holds the ingress for ``max(B + 1, ceil(D / 2))`` cycles. This is
-the rate that the design sustains while every bank has free cells and the
-queue manager takes descriptors.
+the rate that the design sustains while every bank has free cells, the queue
+manager takes descriptors, and the releases of the chains that start in each
+bank stay within that bank's count rate (Releases). A stream of packets whose
+B is a multiple of ``NUM_BANKS`` starts every chain in one bank.
 
 Pointers
 ~~~~~~~~
@@ -41,9 +43,9 @@ read pointer   12     ``{head, bank[2:0], index[7:0]}``; for a head read
 ============== ====== ==============================================
 
 Body cell k of a packet (k from 0) lies in bank ``(s + k) mod NUM_BANKS``,
-where s continues from the previous packet's stripe. The next cell of a chain
-is therefore always in the next bank, and ``eg_rsp_next`` gives it as a full
-body pointer.
+where s continues from the previous packet's stripe and is 0 after a core
+reset. The next cell of a chain is therefore always in the next bank, and
+``eg_rsp_next`` gives it as a full body pointer.
 
 Ports
 -----
@@ -179,13 +181,13 @@ last body cell. A bank that has no free body cell holds the ingress until it
 has one. No bank is ever skipped.
 
 For each destination d in the set, in increasing order, the header is stored
-as a head copy. Copies go to banks in a rotation of their own, which carries on
-from packet to packet: each copy goes to the first bank after the previous
-copy's bank, in bank order, that has a free head slot ready. While every bank
-has at least eight free head slots, consecutive copies therefore go to
-consecutive banks. Each copy gives one descriptor. Bits [63:0] of
-each copy are the 64-bit rewrite entry d, and bits [255:64] are the header as
-received.
+as a head copy. Copies go to banks in a rotation of their own, which starts at
+bank 0 after a core reset and carries on from packet to packet: each copy goes
+to the first bank after the previous copy's bank, in bank order, that has a
+free head slot ready. While every bank has at least eight free head slots,
+consecutive copies therefore go to consecutive banks. Each copy gives one
+descriptor. Bits [63:0] of each copy are the 64-bit rewrite entry d, and bits
+[255:64] are the header as received.
 
 The chain's first cell holds the chain count, which starts at D.
 
@@ -193,7 +195,8 @@ Descriptors
 ~~~~~~~~~~~
 
 Descriptors leave in packet order and, inside a packet, in increasing
-destination order, two per cycle. A packet's descriptors are transferred no
+destination order, two per cycle. A pair can hold the last descriptor of one
+packet and the first of the next. A packet's descriptors are transferred no
 earlier than the edge at which its last body cell is written into its bank,
 so a release or an egress read can never reach a chain whose cells are still
 to arrive. For a one-cell packet the same holds for its header.
@@ -234,8 +237,12 @@ t gives ``eg_rsp_valid`` in cycle t + 6. A read whose memory is written in its
 slot waits until the memory is free, and requests behind it wait too, so the
 response to any request comes at least six cycles after it and never before
 the response to an earlier request. A body read waits at most one cycle. A
-head read can wait longer while only a few banks have free head slots and the
-head copies keep returning to its bank.
+head read waits one cycle for each consecutive cycle in which its bank takes a
+head copy. A bank takes copies in consecutive cycles only when the rotation
+comes back to it after at most two copies to other banks, which can happen
+while three banks or fewer have a free head slot ready. A bank takes at most four
+copies in any eight cycles, and a head read therefore waits at most four
+cycles.
 
 ============================ ============================================================
 read                         response
@@ -289,6 +296,13 @@ When the count reaches zero, the chain's cells return to the free lists one
 by one, following the chain from bank to bank. A release with the no-body flag
 frees its head copy only.
 
+The bank that holds a chain's first cell counts its releases. A bank takes at
+most one count operation every three cycles. Two releases of one chain in one
+pair are one operation, and a release of the chain whose write-back is still
+held adds one cycle to that operation. A pair is launched to the banks only
+when the bank of each of its chains has space for it. While a pair waits, the
+pairs behind it wait too and ``qm_rel_ready`` falls, whatever banks they name.
+
 A release whose chain's first cell holds no packet data, or whose chain
 pointer does not name a chain's first cell, changes no count and is counted in
 ``DROP_RELEASE``. Its head copy is still freed. A release that names a head
@@ -299,7 +313,8 @@ A chain count that would go below zero is taken as zero.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reserved bits read as zero.
+Registers are 32 bits wide at word addresses. Address bits [1:0] are not
+decoded. Reserved bits read as zero.
 A write with any strobe bit low, or to a read-only or unmapped address, has no
 effect and gets ``SLVERR``. A read of an unmapped address gives zero and
 ``SLVERR``.
@@ -318,7 +333,8 @@ address     name               access fields
 0x01C       ``DROP_RELEASE``   RO     [15:0] releases dropped in the banks
 0x020       ``BAD_POINTER``    RO     [15:0] egress reads outside the buffer
 0x040+4b    ``FREE[b]``        RO     [8:0] free body cells of bank b, [22:16] free head
-                                      slots; zero for b of ``NUM_BANKS`` or above
+                                      slots, for b from 0 to 7 (0x040 to 0x05C); zero
+                                      for b of ``NUM_BANKS`` or above
 0x100+8d    ``REWRITE_LO[d]``  RW     write: bits [31:0] into the staging register; read:
                                       bits [31:0] of entry d
 0x104+8d    ``REWRITE_HI[d]``  RW     write: entry d becomes {data, staging register} in
@@ -330,8 +346,16 @@ The counters saturate at 0xFFFF and clear on a core reset or a write of
 those that the bank has offered to the allocator but that are not yet
 written.
 
-With ingress enable low, ``in_ready`` stays low; a packet that is open then
-continues when the enable is set again.
+``STATUS[1]``, ``DROP_EMPTY``, ``DROP_ORPHAN`` and ``DROP_TRUNC`` follow a cell
+when it leaves the block's ingress queue, which can be many cycles after the
+port took it while the ingress is held. A packet that is being dropped is not
+open.
+
+With ingress enable low, ``in_ready`` stays low, and a packet that is open
+continues when the enable is set again. ``in_ready`` follows a write of
+``CTRL[0]`` from the second ``clk`` edge after the ``s_axi_aclk`` edge that
+accepts the write, so at most two more cells are taken after a write that
+clears the enable.
 
 The rewrite table and its staging register have no reset. Software writes every
 entry that a destination will use before the first packet.
@@ -353,13 +377,14 @@ The readies rise again within 8 cycles of the first edge that samples
 ``rst_n`` high, and not before the banks are out of reset. No descriptor or
 response is presented during the reset or before the readies rise.
 
-The AXI4-Lite logic is held in reset for two ``s_axi_aclk`` cycles after the
-clock resumes, whatever ``s_axi_aresetn`` does. ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
-low from the first edge that samples ``rst_n`` low until that hold has ended,
-so a transfer that the master started before or during the core reset is
-never accepted by logic in reset. The master sees the first ready high from
-the third ``s_axi_aclk`` edge after the clock resumes.
+The AXI4-Lite logic is held in reset after the clock resumes, whatever
+``s_axi_aresetn`` does. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
+first edge that samples ``rst_n`` low until that hold has ended, so a
+transfer that the master started before or during the core reset is never
+accepted by logic in reset. The master first samples a ready high at
+the fourth rising edge of ``s_axi_aclk`` after the clock resumes, counting the
+first as one.
 
 The queue manager and egress must be reset with the core, because their
 pointers name cells that a core reset frees.
