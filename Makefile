@@ -88,10 +88,11 @@ BANK_ECO_FLOW = $(BANK_FLOW) FLOW_VARIANT=eco
 # (IPW_ECO_MAX_SLEW, read by the top's pre-script), $(12) 1 to give the
 # banks' clock trunk a root buffer a side (IPW_ECO_CLOCK_TRUNK, read by the
 # top's pre-script), $(13) a slew limit in ps at the banks' data inputs
-# (IPW_ECO_BANK_SLEW, read by the top's second pre-script). It runs again when
-# the script, the source database or a setting changes.
+# (IPW_ECO_BANK_SLEW, read by the top's second pre-script), $(14) scripts that
+# the pre-script sources. It runs again when a script, the source database
+# or a setting changes.
 define eco_stage
-	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10) $(11) $(12) $(13))"; \
+	@stamp="$$(cat flow/common/eco_timing.tcl $(9) $(14) $(2)/6_final.odb | sha256sum | cut -c1-64) $(strip $(4) $(5) $(6) $(7) $(8) $(10) $(11) $(12) $(13))"; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "$@: up to date"; \
 	else \
@@ -318,7 +319,10 @@ TOP_ECO2_NEIGHBOUR_SPAN_UM = 10000
 # (empty: none): the bank was signed off with a BUFx4 on each input, and
 # flat timing's misses between the levels went with it (top-eco-03, c).
 TOP_ECO2_BANK_SLEW = 150
-TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_pre.tcl
+# The round starts with useful skew on the nobody flag's paths
+# (flow/ipw_top/eco2_skew.tcl), which then sources the round's own steps.
+TOP_ECO2_PRE_TCL = flow/ipw_top/eco2_skew.tcl
+TOP_ECO2_PRE_SOURCES = flow/ipw_top/eco2_pre.tcl
 # Round 2 runs at the thread count that variant c ran at (top-eco-03), since
 # detailed routing's result may follow the thread count.
 TOP_ECO2_CORES = 6
@@ -326,7 +330,7 @@ TOP_ECO2_VARIANT = eco2
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO2_VARIANT)
 
 top-eco2: top-eco
-	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO2_VARIANT) NUM_CORES=$(TOP_ECO2_CORES) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),,$(TOP_ECO2_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO2_PRE_TCL),,$(TOP_ECO_MAX_SLEW),,$(TOP_ECO2_BANK_SLEW))
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO2_VARIANT) NUM_CORES=$(TOP_ECO2_CORES) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS),,$(TOP_ECO2_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO2_PRE_TCL),,$(TOP_ECO_MAX_SLEW),,$(TOP_ECO2_BANK_SLEW),$(TOP_ECO2_PRE_SOURCES))
 
 # The top as signed off and handed off: the routed top after its two ECO rounds
 TOP_FINAL_RESULTS = $(TOP_ECO2_RESULTS)

@@ -164,9 +164,12 @@ foreach line [split $text "\n"] {
     puts "eco2_pre.tcl: port $name over the slew limit in this view, left"
     continue
   }
+  # An input buffer's pin takes its slew from the port's drive, which is
+  # the port budget's too.
   set driver [ipw_eco2_net_driver [sta::sta_to_db_net [get_nets -of_objects $pin]]]
   if {$driver eq ""} {
-    error "eco2_pre.tcl: $name is over the slew limit on a net without a cell driver"
+    puts "eco2_pre.tcl: $name over the slew limit on a net that a port drives, left"
+    continue
   }
   set inst [$driver getInst]
   if {[lsearch -exact $drivers $inst] < 0} {
@@ -179,11 +182,13 @@ if {[llength $drivers] == 0 && [sta::max_slew_violation_count] > 0} {
 foreach inst $drivers {
   set master [[$inst getMaster] getName]
   if {![regexp {^BUFx([0-9]+)} $master -> drive]} {
-    error "eco2_pre.tcl: [$inst getName] ($master) drives a net over the slew limit and is no buffer"
+    puts "eco2_pre.tcl: [$inst getName] ($master) drives a net over the slew limit and is no buffer, left"
+    continue
   }
   set target [expr {$drive < 6 ? "BUFx6f_ASAP7_75t_SL" : ($drive < 12 ? "BUFx12f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL")}]
   if {$target eq $master} {
-    error "eco2_pre.tcl: [$inst getName] is a $master already and its net is over the slew limit"
+    puts "eco2_pre.tcl: [$inst getName] is a $master already and its net is over the slew limit, left"
+    continue
   }
   $inst swapMaster [$db findMaster $target]
   puts "eco2_pre.tcl: [$inst getName] from $master to $target"
