@@ -238,6 +238,14 @@ and of each bank:
   SIGNOFF PASS with 31 checks, setup +6.4 ps and hold +1.7 ps as on the
   signed-off bank, power 367.56 mW.
 
+On the top laid out again after the descriptor queue and release router
+changes (closing 03, ``runs/closing-03.rst``), which is not signed off, flat
+timing with the late bank reads SS functional setup -10.66 ps on 8
+endpoints and FF hold -0.18 ps, the top's own misses, with the paths
+between the levels at +11.6 ps; the top's sign-off on the late bank's views
+ran in part (lvs, parasitics, slack, electrical) and gave the same misses as
+on the signed-off bank. The count write-back paths were not read there.
+
 What was not checked
 --------------------
 

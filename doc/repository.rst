@@ -4,27 +4,27 @@ Repository and builds
 Layout of the repository
 ------------------------
 
-========== ===================================================================
-folder     contents
-========== ===================================================================
-``rtl/``   RTL: ``ipw_pkg``, common FIFO and clock gate, ``bank/``, ``top/``
-``model/`` reference model
-``tb/``    testbench and SRAM simulation models
-``sdc/``   constraints by level and mode
-``flow/``  ORFS configuration and hooks for each level; shared scan, clock
-           tree, abstract, supply and ECO hooks
+============ ===================================================================
+folder       contents
+============ ===================================================================
+``rtl/``     RTL: ``ipw_pkg``, common FIFO and clock gate, ``bank/``, ``top/``
+``model/``   reference model
+``tb/``      testbench and SRAM simulation models
+``sdc/``     constraints by level and mode
+``flow/``    ORFS configuration and hooks for each level; shared scan, clock
+             tree, abstract, supply and ECO hooks
 ``scripts/`` placement gate, floorplan and scan check, scan shift
-           simulation, four-state simulation, coverage, flat timing, targets,
-           stage stamps, bench on a patched copy
+             simulation, four-state simulation, coverage, flat timing, targets,
+             stage stamps, bench on a patched copy
 ``signoff/`` sign-off configurations, the locked limits and the pending list
-``doc/``   specification, interface, integration notes, review table, late
-           change, known weaknesses
-``eco/``   late change patches on the frozen RTL, bench and model, and a
-           trace for its runs
-``runs/``  run table, run records, layout pictures and the sign-off record
-           (``signoff.csv``)
-``tests/`` bad cases for the project's own checks, and planted faults
-========== ===================================================================
+``doc/``     specification, interface, integration notes, review table, late
+             change, known weaknesses
+``eco/``     late change patches on the frozen RTL, bench and model, and a
+             trace for its runs
+``runs/``    run table, run records, layout pictures and the sign-off record
+             (``signoff.csv``)
+``tests/``   bad cases for the project's own checks, and planted faults
+============ ===================================================================
 
 Builds
 ------
@@ -46,7 +46,7 @@ views (slow, typical, fast), netlist, SPEF and SDCs of each level and of the
 late bank under ``build/handoff`` with ``SHA256SUMS`` (Integration notes,
 Hand-off).
 
-After ``make signoff``, ``make signoff-top-late`` merges the top's layout
+After ``make signoff`` and ``make bank-late-abstract``, ``make signoff-top-late`` merges the top's layout
 again with the late bank's GDS (the top's database unchanged, as a variant
 ``late``) and runs the top's whole sign-off on the late bank's views.
 

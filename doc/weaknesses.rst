@@ -229,3 +229,33 @@ so, with the commit.
 * the tree-balance attempts at the skew across levels (branch
   ``tree-balance``) were lost with the checkout that held them; only their
   records remain (runs/tree-balance-01.rst).
+* the release router's turn flag changes at every launch, and the launch
+  fires on an idle cycle too (no pair picked, nothing loaded), so the mutant
+  that holds ``pick_valid != 0`` at 1 in the launch now changes behaviour:
+  the turn goes to the closed packets on every idle cycle, and after a
+  closed launch and an idle cycle the next pair to go is a closed one where
+  the design sends the queue manager's. No port shows the order except
+  through a cycle of timing, and the bench's bound on the queue manager's
+  wait still holds, so it survives (``signoff run --only mutants`` after
+  ``dd1ee57``); it was taken as equivalent before the flag came in
+  (runs/mutants-01.rst);
+* the bench's rate checks start from one state (straight after a core
+  reset, every bank empty) and one random order of the 121 pairings, and
+  hold the queue manager's ready high; the rate with the ready low in some
+  cycles, or from another stripe and rotation, is not checked against the
+  schedule.
+* the top's second ECO round leaves, with a message, a pin over the slew
+  limit that it cannot mend by sizing the net's buffer (a net that a port
+  drives, a driver that is no buffer, a buffer at the largest size); it
+  judges slew with the first round's parasitics, and closing 03's sign-off
+  found four pins over 320 ps that it had not sized (``ipw_top:electrical``);
+* the second round's useful skew (``flow/ipw_top/eco2_skew.tcl``) clocks
+  the nobody flag two tree levels early and ``u_schedule/copy_mask`` three
+  buffers late, which widens the skew across levels to 96.5 ps (closing
+  03); it names the registers and the tree's structure of this netlist, and
+  stops on a netlist where they are missing;
+* ``make top-late-gds`` merged the top's layout without the late bank's
+  LEF when ``make bank-late-abstract`` had not run, and the flow's merge
+  only warned, so the banks of the lower row came out off their places.
+  Fixed after ``6165b2a``: the rule stops unless the late bank's LEF and
+  Liberty views exist.

@@ -63,6 +63,8 @@ TOP_LATE_SIGNOFF = build/signoff/ipw_top_late
 top-late-gds:
 	for file in $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.def $(BANK_LATE_RESULTS)/6_final.gds; do \
 	  test -f $$file || { echo "$$file is missing: run make signoff first"; exit 1; }; done
+	for file in ipw_bank.lef ipw_bank_slow.lib ipw_bank_typ.lib ipw_bank_fast.lib; do \
+	  test -f $(BANK_LATE_RESULTS)/$$file || { echo "$(BANK_LATE_RESULTS)/$$file is missing: run make bank-late-abstract first"; exit 1; }; done
 	rm -rf $(TOP_LATE_RESULTS)
 	mkdir -p $(TOP_LATE_RESULTS) $(TOP_WORK)/logs/asap7/ipw_top/$(TOP_LATE_VARIANT)
 	cp $(addprefix $(TOP_FINAL_RESULTS)/6_final.,odb def v spef sdc) $(TOP_LATE_RESULTS)/

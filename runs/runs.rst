@@ -109,7 +109,13 @@ closing-02, top final     94f54d4   ipw_top  routed    -41.7    -2,064   n/a    
 closing-02, top ECO 1     94f54d4   ipw_top  routed    -4.0     -21.7    n/a      0         0     148,586    see text
 closing-02, top ECO 2     94f54d4   ipw_top  routed    -2.1     -7.1     n/a      0         0     148,586    see text
 closing-02, top           94f54d4   ipw_top  signed    +6.4     0        +1.7     0         0     148,586    see text
-closing-02, top, late    45af015   ipw_top  signed    +6.4     0        +1.7     0         0     148,586    see text
+closing-02, top, late     45af015   ipw_top  signed    +6.4     0        +1.7     0         0     148,586    see text
+closing-03, bank          6165b2a   ipw_bank signed    +10.8    0        +5.3     0         0     11,856     see text
+closing-03, late bank     6165b2a   ipw_bank signed    +10.4    0        +6.5     0         0     11,856     see text
+closing-03, top final     6165b2a   ipw_top  routed    -94.8    -3,761   n/a      0         0     148,586    see text
+closing-03, top ECO 1     6165b2a   ipw_top  routed    -82.5    -1,970   n/a      0         0     148,586    see text
+closing-03, top ECO 2     6165b2a   ipw_top  routed    -19.0    -518     n/a      0         0     148,586    see text
+closing-03, top           6165b2a   ipw_top  failed    -10.7    -38.9    -0.2     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -253,3 +259,9 @@ top-eco-03 j and 2c), and the release runs of the three configurations gave
 SIGNOFF PASS. Its late row is the top's whole sign-off on the late bank's
 views, its layout merged again with the late bank's GDS.
 
+Closing 03 is the top laid out again from RTL after the descriptor queue
+grew to 40 entries and the release router took turns (``dd1ee57``), with
+the bank and the late change rebuilt on an empty cache
+(runs/closing-03.rst). The top's second ECO round carries useful skew on
+the nobody flag's paths (``flow/ipw_top/eco2_skew.tcl``); its sign-off
+failed on slack and slew, which stand in ``signoff/pending``.

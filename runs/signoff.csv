@@ -1,5 +1,5 @@
 name,figure,value
-ipw_bank,bench_throughput_pct,99.18
+ipw_bank,bench_throughput_pct,100.2
 ipw_bank,cell_area_um2,1760.46
 ipw_bank,core_area_um2,11855.9
 ipw_bank,die_area_um2,12331
@@ -7,12 +7,12 @@ ipw_bank,excepted_endpoints,0
 ipw_bank,exceptions,3
 ipw_bank,hold_slack_ns,0.005327
 ipw_bank,period_ns,0.941
-ipw_bank,power_mw,41.4334
+ipw_bank,power_mw,41.4595
 ipw_bank,setup_slack_ns,0.010765
 ipw_bank,synth_cells,10491
 ipw_bank,timed_endpoints,10103
 ipw_bank,wire_length_um,140502
-ipw_bank_eco,bench_throughput_pct,99.18
+ipw_bank_eco,bench_throughput_pct,100.2
 ipw_bank_eco,cell_area_um2,1764.05
 ipw_bank_eco,core_area_um2,11855.9
 ipw_bank_eco,die_area_um2,12331
@@ -20,7 +20,7 @@ ipw_bank_eco,excepted_endpoints,0
 ipw_bank_eco,exceptions,3
 ipw_bank_eco,hold_slack_ns,0.006533
 ipw_bank_eco,period_ns,0.941
-ipw_bank_eco,power_mw,41.4414
+ipw_bank_eco,power_mw,41.4676
 ipw_bank_eco,setup_slack_ns,0.010426
 ipw_bank_eco,synth_cells,10436
 ipw_bank_eco,timed_endpoints,10103

@@ -18,45 +18,47 @@ picture is `runs/ipw_top_route.png`.
 
 ## Status
 
-Release 1.0 is commit `94f54d4` (tag `v1.0`). `make signoff` ran once from a
-clean checkout of it, end to end (closing 02, `runs/closing-02.rst`), and
-`signoff run --release` then ran on each configuration:
+Release 1.0 is commit `94f54d4` (tag `v1.0`), **signed off**: `make signoff`
+ran once from a clean checkout of it (closing 02, `runs/closing-02.rst`), and
+`signoff run --release` gave SIGNOFF PASS on `ipw_bank` (29 passed),
+`ipw_bank_eco`, the late change (30), and `ipw_top` (31). Its hand-off is
+the one `make handoff` built then.
 
-| configuration | release verdict |
-|---|---|
-| `ipw_bank` | SIGNOFF PASS, 29 passed |
-| `ipw_bank_eco` (the late change) | SIGNOFF PASS, 30 passed |
-| `ipw_top` | SIGNOFF PASS, 31 passed |
+Main after release 1.0 mends two defects of the top's own logic: the
+descriptor queue has 40 entries, so that a packet to every destination
+behind another keeps the ingress rate, and the release router lets closed
+packets' releases and the queue manager's take turns. The top was laid out
+again from RTL on that code (closing 03, `runs/closing-03.rst`, the
+databases of `6165b2a`). The bank and the late bank are **signed off** there
+(SIGNOFF PASS, 28 and 29 checks), and the top is **not**: its sign-off fails
+on setup (-10.7 ps at SS on 6 endpoints, the AXI4-Lite register read
+multiplexer), on hold (-0.18 ps at FF on one scan input) and on four pins
+over the 320 ps slew limit. These stand in `signoff/pending`, with a third
+ECO round as the next step. The design is **not closed**: flat timing
+fails with the top's own setup and hold misses, and the skew across levels,
+which the second ECO round's useful skew widened, is 96.5 ps against 47 ps.
 
-The bank, the late-change bank and the top are **signed off** at release
-1.0. The design is **not closed**: two of the project's own targets, which
-the sign-off command does not judge, fail and stand in `signoff/pending`
-with their causes and three attempts each: flat timing across the levels
-(-5.9 ps at SS, inside the top) and the skew across levels (56.4 ps against 47 ps).
-Both come from the clock: the banks' registers are clocked about 27 ps after
-the top's on average, and flat timing counts the top's port budgets from the
-mean over both levels, 16.6 ps later than the top's own sign-off does. The
-spread inside each level (the top's tree 79 ps, the bank's 49 ps) fills the
-window by itself (`runs/tree-balance-01.rst`).
-
-| target | required | measured (closing 02, `94f54d4`) |
-|---|---|---|
-| bank sign-off | SIGNOFF PASS | PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW |
-| late-change bank sign-off | SIGNOFF PASS | PASS, 29 checks; setup +10.4 ps, hold +6.5 ps, 41.44 mW |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks; power 367.49 mW |
-| top setup, extracted | 0 or better | +6.4 ps at SS, +74.7 ps at TT, +101.6 ps at FF; shift over 6.3 ns |
-| top hold, extracted | 0 or better | +1.7 ps at FF, +7.9 ps at TT, +7.1 ps at SS, both modes |
-| sustained ingress hold time | at least 99% | 99.18% |
-| egress read latency | at most 6 cycles | 6 (`bench_read_latency_cycles`) |
-| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals`) |
-| static drop | bank 0.5%, top 2.0%, both levels 2.5% | 0.437%, 1.729%, 2.165% |
-| routing, DRC, LVS | clean | clean; the top's DRC on the deck's 314 of 1,566 windows |
-| scan shift, four-state | pass | every chain of both routed levels shifts (2 and 20); four-state passes |
-| flat timing, SS and FF, both modes | 0 or better | **-5.9 ps** at SS func on 12 endpoints (`qm_desc_ready` into the descriptor output stage); paths between the levels +4.8 ps; the other three runs pass |
-| skew across levels | within 47 ps of the mean | **56.4 ps** (363.7 to 471.2 ps, mean 420.1) |
-| flat timing with the late bank | 0 or better | on closing 02's databases after the release runs: -6.25 ps at SS func on 13 endpoints (the same path); paths between the levels +4.7 ps; the other three runs pass |
-| top sign-off on the late bank's views | SIGNOFF PASS | on closing 02's databases after the release runs: PASS, 31 checks, on the top's layout merged again with the late bank's GDS (`make signoff-top-late`); setup +6.4 ps, hold +1.7 ps, 367.56 mW |
-| hand-off | every view | `make handoff` after closing 02: database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs of the bank, the late bank and the top (28 files with `SHA256SUMS`) |
+| target | required | release 1.0 (closing 02, `94f54d4`) | main (closing 03, `6165b2a`) |
+|---|---|---|---|
+| bank sign-off | SIGNOFF PASS | PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.43 mW | PASS, 28 checks; setup +10.8 ps, hold +5.3 ps, 41.46 mW |
+| late-change bank sign-off | SIGNOFF PASS | PASS, 29 checks; setup +10.4 ps, hold +6.5 ps, 41.44 mW | PASS, 29 checks; setup +10.4 ps, hold +6.5 ps, 41.47 mW |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks; power 367.49 mW | **FAIL**, 28 passed, failed slack and electrical; power 368.39 mW |
+| top setup, extracted | 0 or better | +6.4 ps at SS, +74.7 ps at TT, +101.6 ps at FF; shift over 6.3 ns | **-10.7 ps** at SS func (6 endpoints, TNS -38.9 ps); the other corners and shift pass |
+| top hold, extracted | 0 or better | +1.7 ps at FF, +7.9 ps at TT, +7.1 ps at SS, both modes | **-0.18 ps** at FF, both modes (one endpoint) |
+| slew | at most 320 ps | met | **356.3 ps** at SS on one pin, four over |
+| sustained ingress hold time | at least 99% | 99.18% | 100.2% (the window counts cells that the ingress queue takes ahead) |
+| ingress rate behind full descriptor queues | every header on the max(B + 1, ceil(D / 2)) schedule | 4 cycles late on the four-packet sequence | on the schedule (the bench's `edge` run) |
+| queue manager's releases among closed packets | taken within a bound | held for the whole closed stream | within 14 cycles (bound 32) |
+| egress read latency | at most 6 cycles | 6 (`bench_read_latency_cycles`) | 6 |
+| outline | bank 12,331 um2, top 150,709 um2 | as frozen (`goals`) | as frozen |
+| static drop | bank 0.5%, top 2.0%, both levels 2.5% | 0.437%, 1.729%, 2.165% | 0.437%, 1.873%, 2.309% |
+| routing, DRC, LVS | clean | clean; the top's DRC on the deck's 314 of 1,566 windows | clean, the same 314 windows |
+| scan shift, four-state | pass | every chain of both routed levels shifts (2 and 20); four-state passes | the top's 20 chains and the bank's 2 shift; four-state passes |
+| flat timing, SS and FF, both modes | 0 or better | **-5.9 ps** at SS func on 12 endpoints; paths between the levels +4.8 ps; the other three runs pass | **-10.66 ps** at SS func on 6 endpoints and **-0.18 ps** hold at FF (the top's own misses); paths between the levels +11.9 ps; SS shift passes |
+| skew across levels | within 47 ps of the mean | **56.4 ps** (363.7 to 471.2 ps, mean 420.1) | **96.5 ps** (323.1 to 463.6 ps, mean 419.6) |
+| flat timing with the late bank | 0 or better | -6.25 ps at SS func on 13 endpoints; the other three runs pass | **-10.66 ps** at SS func on 8 endpoints, **-0.18 ps** hold at FF; paths between the levels +11.6 ps |
+| top on the late bank's views | SIGNOFF PASS | PASS, 31 checks (`make signoff-top-late`); setup +6.4 ps, hold +1.7 ps, 367.56 mW | the late bank's views and the layout merged again with its GDS, a partial run (`--only lock,lvs,parasitics,slack,electrical`): lvs passes, slack and electrical fail as on the frozen bank |
+| hand-off | every view | `make handoff` after closing 02 (28 files with `SHA256SUMS`) | not rebuilt |
 
 Known weaknesses are in `doc/weaknesses.rst`, the history of runs in
 `runs/runs.rst` and its records, and the repository's layout and builds in
@@ -71,8 +73,8 @@ late change's hazard run on the frozen and the patched RTL; the bank flow
 through placement with its placement gate, floorplan and scan check and
 scan shift simulation, each also on a bad case that must fail for its
 planted fault; and `signoff run --early` on the placed bank and the
-synthesized top. It passed on `ae8517c` in a clean clone with an empty
-HOME (11 minutes); the commit after it changes only this line.
+synthesized top. It passed on `6165b2a` in a clean clone with an empty
+HOME (16 minutes).
 
 `make signoff` builds every level from a clean checkout to GDS, the late
 change included, signs each off and runs the project's own scripts (scan
