@@ -259,3 +259,6 @@ so, with the commit.
   only warned, so the banks of the lower row came out off their places.
   Fixed after ``6165b2a``: the rule stops unless the late bank's LEF and
   Liberty views exist.
+* ``flow/ipw_top/eco2_skew.tcl`` finds the tree buffer above the flag's
+  clock net with the same steps as ``flow/ipw_top/cts_post.tcl`` (the
+  ``duplicates`` tool lists the pair); the two could share one procedure.
