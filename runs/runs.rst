@@ -114,8 +114,10 @@ closing-03, bank          6165b2a   ipw_bank signed    +10.8    0        +5.3   
 closing-03, late bank     6165b2a   ipw_bank signed    +10.4    0        +6.5     0         0     11,856     see text
 closing-03, top final     6165b2a   ipw_top  routed    -94.8    -3,761   n/a      0         0     148,586    see text
 closing-03, top ECO 1     6165b2a   ipw_top  routed    -82.5    -1,970   n/a      0         0     148,586    see text
+closing-03, ECO 2 first   a7b000e   ipw_top  aborted   -82.5    n/a      n/a      n/a       n/a   148,586    see text
 closing-03, top ECO 2     6165b2a   ipw_top  routed    -19.0    -518     n/a      0         0     148,586    see text
 closing-03, top           6165b2a   ipw_top  failed    -10.7    -38.9    -0.2     0         0     148,586    see text
+closing-03, top, late     9408085   ipw_top  partial   -10.7    -38.9    -0.2     0         n/a   148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -264,4 +266,8 @@ grew to 40 entries and the release router took turns (``dd1ee57``), with
 the bank and the late change rebuilt on an empty cache
 (runs/closing-03.rst). The top's second ECO round carries useful skew on
 the nobody flag's paths (``flow/ipw_top/eco2_skew.tcl``); its sign-off
-failed on slack and slew, which stand in ``signoff/pending``.
+failed on slack and slew, which stand in ``signoff/pending``. Its first
+round 2 stopped in the pre-script on a pin over the slew limit that a port
+drives (ECO 2 first). Its late row is a partial sign-off (lock, lvs,
+parasitics, slack, electrical) on the late bank's views, after the merge
+rule was made to stop without the late bank's LEF.
