@@ -74,7 +74,7 @@ through placement with its placement gate, floorplan and scan check and
 scan shift simulation, each also on a bad case that must fail for its
 planted fault; and `signoff run --early` on the placed bank and the
 synthesized top. It passed on `9408085` in a clean clone with an empty
-HOME (17 minutes); the commits after it change only the known weaknesses
+HOME (17 minutes); the commits after it change only the known weaknesses, the run table
 and this line.
 
 `make signoff` builds every level from a clean checkout to GDS, the late
