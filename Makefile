@@ -298,7 +298,7 @@ TOP_ECO_CLOCK_TRUNK = 1
 TOP_ECO_VARIANT = eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO_VARIANT)
 
-.PHONY: top-eco top-eco2 top-eco3 top-eco4
+.PHONY: top-eco top-eco2 top-eco3 top-eco4 top-eco5
 top-eco: top-final
 	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT),$(TOP_RESULTS),$(TOP_ECO_RESULTS),,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO_NEIGHBOUR_SPAN_UM),$(TOP_ECO_PRE_TCL),$(TOP_ECO_SETUP_BUFFERING),$(TOP_ECO_MAX_SLEW),$(TOP_ECO_CLOCK_TRUNK))
 
@@ -363,10 +363,30 @@ TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO4_VARIANT)
 top-eco4: top-eco3
 	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO4_VARIANT) NUM_CORES=$(TOP_ECO3_CORES) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO3_RESULTS),$(TOP_ECO4_RESULTS),,0,,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO4_PRE_TCL),,,,,)
 
-# The top as signed off and handed off: the routed top after its four ECO
+# A fifth round on the fourth round's routed database, for two of the
+# project's targets that it missed (flow/ipw_top/eco5_pre.tcl, which holds
+# its margins): delay buffers ahead of the registers that the tree clocks
+# far before the mean arrival (the skew across levels), repeaters on the
+# long wires of the paths that this leaves under 10 ps of setup, then delay
+# cells on hold paths under a margin for their kind, the paths between the
+# levels with one that covers the bank view's error against flat timing.
+# The common setup repair only sizes, with a margin of 10 ps: it times a
+# net that it buffers without parasitics, and a buffer that it put on
+# qm_desc_ready's tree at the round's second try added a 26 ps stage to
+# that input's paths, which sign-off then failed by 3.1 ps.
+TOP_ECO5_SETUP_MARGIN = 10
+TOP_ECO5_PRE_TCL = flow/ipw_top/eco5_pre.tcl
+TOP_ECO5_PRE_SOURCES = flow/ipw_top/eco_common.tcl
+TOP_ECO5_VARIANT = eco5
+TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO5_VARIANT)
+
+top-eco5: top-eco4
+	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO5_VARIANT) NUM_CORES=$(TOP_ECO3_CORES) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO4_RESULTS),$(TOP_ECO5_RESULTS),,$(TOP_ECO5_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO5_PRE_TCL),,,,,$(TOP_ECO5_PRE_SOURCES))
+
+# The top as signed off and handed off: the routed top after its five ECO
 # rounds
-TOP_FINAL_RESULTS = $(TOP_ECO4_RESULTS)
-TOP_FINAL_VARIANT = $(TOP_ECO4_VARIANT)
+TOP_FINAL_RESULTS = $(TOP_ECO5_RESULTS)
+TOP_FINAL_VARIANT = $(TOP_ECO5_VARIANT)
 
 # Pictures of the top as signed off: one at 6 pixels per um, and the
 # README's small one at 2
@@ -383,7 +403,7 @@ top-clean:
 
 # Top views for chip integration, from the routed top after its ECO, one
 # corner a session
-top-abstract: top-eco4
+top-abstract: top-eco5
 	for corner in slow typ fast; do \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
 	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipw_bank_typ.lib' \
@@ -416,7 +436,7 @@ signoff-late: signoff-bank
 	  { tail -40 $(LOGS)/signoff_late.log; exit 1; }
 
 signoff-top: signoff-bank
-	$(MAKE) --no-print-directory top-eco4 $(FULL) > $(LOGS)/top_flow.log 2>&1
+	$(MAKE) --no-print-directory top-eco5 $(FULL) > $(LOGS)/top_flow.log 2>&1
 	signoff run signoff/ipw_top.toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff_top.log 2>&1 || \
 	  { tail -40 $(LOGS)/signoff_top.log; exit 1; }
 

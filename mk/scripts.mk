@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BANK_RESULTS ?= build/flow/ipw_bank/results/asap7/ipw_bank/base
 TOP_RESULTS ?= build/flow/ipw_top/results/asap7/ipw_top/base
 BANK_FINAL_RESULTS ?= build/flow/ipw_bank/results/asap7/ipw_bank/eco
-TOP_FINAL_RESULTS ?= build/flow/ipw_top/results/asap7/ipw_top/eco4
+TOP_FINAL_RESULTS ?= build/flow/ipw_top/results/asap7/ipw_top/eco5
 SIGNOFF_OUT ?= build/signoff
 
 # Flat timing

@@ -4,12 +4,12 @@ patience = 4
 
 # The bank's views: the routed bank after its timing ECO. CI's early run
 # takes the placed bank's instead (-D bank_views=...).
-# The top as signed off: the routed top after its four ECO rounds (make
-# top-eco4). A run on the routed top before its ECO takes
+# The top as signed off: the routed top after its five ECO rounds (make
+# top-eco5). A run on the routed top before its ECO takes
 # -D top_final=.../base.
 [vars]
 bank_views = "build/flow/ipw_bank/results/asap7/ipw_bank/eco"
-top_final = "build/flow/ipw_top/results/asap7/ipw_top/eco4"
+top_final = "build/flow/ipw_top/results/asap7/ipw_top/eco5"
 
 [files]
 synth = "build/flow/ipw_top/results/asap7/ipw_top/base/1_synth.v"
