@@ -58,12 +58,12 @@ A flow stage is redone when the content of its inputs changes
 (``scripts/stage_stamps.sh``), not their dates; an ECO stage when the
 content of its scripts, its source database or its settings change.
 ``make bank-final``, ``make bank-eco``, ``make bank-abstract
-BANK_VIEW_SOURCE=6_final`` and ``make top-eco4 BANK_VIEW_SOURCE=6_final``
+BANK_VIEW_SOURCE=6_final`` and ``make top-eco5 BANK_VIEW_SOURCE=6_final``
 build the databases under ``build/``, which is best a link to a cache folder
-(it is not committed). ``make top-image`` draws the signed-off top into
+(it is not committed). ``make top-image`` draws the top's final database into
 ``runs/``.
 
-The flow runs at eight threads (``NUM_CORES``), and the top's second,
-third and fourth ECO rounds at six (``TOP_ECO2_CORES``,
-``TOP_ECO3_CORES``), the counts at which the databases were built; a run
-repeats exactly at the same count.
+The flow runs at eight threads (``NUM_CORES``), and the top's second to
+fifth ECO rounds at six (``TOP_ECO2_CORES``, ``TOP_ECO3_CORES``), the
+counts at which the databases were built; a run repeats exactly at the
+same count.

@@ -272,10 +272,13 @@ so, with the commit.
   new nets carry no parasitics there) and better once routed. It puts a
   cell on every endpoint under its margin, 53 in all, where two missed;
 * the second round's useful skew (``flow/ipw_top/eco2_skew.tcl``) clocks
-  the nobody flag two tree levels early and ``u_schedule/copy_mask`` three
-  buffers late, which widens the skew across levels to 96.5 ps (closing
-  03); it names the registers and the tree's structure of this netlist, and
-  stops on a netlist where they are missing;
+  the nobody flag one more tree level up and ``u_schedule/copy_mask`` three
+  buffers late; the fifth round then puts three delay buffers back in
+  front of the flag's clock buffer, so that it comes within the window of
+  the skew target. The two rounds' steps undo each other in part, which a
+  top built again from its tree would do with neither. The second round
+  names the registers and the tree's structure of this netlist, and stops
+  on a netlist where they are missing;
 * ``make top-late-gds`` merged the top's layout without the late bank's
   LEF when ``make bank-late-abstract`` had not run, and the flow's merge
   only warned, so the banks of the lower row came out off their places.
@@ -284,3 +287,36 @@ so, with the commit.
 * ``flow/ipw_top/eco2_skew.tcl`` finds the tree buffer above the flag's
   clock net with the same steps as ``flow/ipw_top/cts_post.tcl`` (the
   ``duplicates`` tool lists the pair); the two could share one procedure.
+* the fifth round's margin for hold between the levels (14 ps in the
+  flow's view) rests on one comparison, on the fourth round's layout, of
+  flat timing at FF with that view: 621 top endpoints, which the view read
+  3.2 ps kinder on average and up to 10.9 ps (``u_registers/free_body``
+  and ``free_head``, from the banks' free lists). The error differs by
+  path, since the bank's views leave out what the slew at its clk pin
+  costs inside it (above), so another bank or layout needs the comparison
+  again. The mend at the cause is a bank view that carries the pin's slew,
+  or hold repair judged on the flat netlist; either changes the views or
+  the flow that the signed-off top was built with;
+* the ECO stage's setup repair (``flow/common/eco_timing.tcl``) times each
+  net whose driver it resizes or that it buffers without parasitics
+  (EST-0027, wire load models), so its last figure reads the long wires of
+  the paths that it works on as free. At the fifth round's first try it
+  ended at +5.4 ps, and the routed database read -37.5 ps on the nobody
+  flag's paths, which no repair had mended. The fifth round therefore
+  chooses its repeaters before any change, with every net extracted, and
+  they are judged only once routed;
+* the skew across levels passes by 1.6 ps (45.4 against 47 ps, closing
+  05): the nobody flag, behind the fifth round's three delay buffers, is
+  the earliest register, and its paths into ``u_schedule/copy_mask`` set
+  how late it may come, so any change to its branch of the tree or to
+  those paths can bring back either miss;
+* the fifth round's delay buffers ahead of the early registers are counted
+  without their nets' parasitics, about 1 ps a buffer early, and its
+  window (44 ps from the top's mean) counts only the top's registers; the
+  banks' registers' mean is taken as 4.4 ps above it, from the fourth
+  round's flat timing;
+* ``flow/ipw_top/eco_common.tcl`` holds the procedures of the fifth round
+  on; its first two repeat the first, second and fourth rounds' own copies
+  (the ``duplicates`` tool lists the pairs), and the fifth round's hold
+  step has the fourth round's shape. The older rounds keep their copies,
+  since an edit of their scripts rebuilds every round after them.

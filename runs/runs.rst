@@ -127,6 +127,12 @@ closing-04, top ECO 4     04bf2f8   ipw_top  routed    -21.7    -570     n/a    
 closing-04, top           04bf2f8   ipw_top  signed    +2.4     0        +1.7     0         0     148,586    see text
 closing-04, top, late     04bf2f8   ipw_top  signed    +2.4     0        +1.8     0         0     148,586    see text
 closing-04, release top   15d251d   ipw_top  signed    +2.4     0        +1.7     0         0     148,586    see text
+closing-05, ECO 5 starts  none      ipw_top  aborted   n/a      n/a      n/a      n/a       n/a   148,586    see text
+closing-05, ECO 5 first   none      ipw_top  routed    -37.5    -1,488   n/a      0         0     148,586    see text
+closing-05, ECO 5 second  none      ipw_top  routed    -27.1    -1,119   n/a      0         0     148,586    see text
+closing-05, top, 2nd try  none      ipw_top  failed    -3.1     -8.7     +3.6     0         0     148,586    see text
+closing-05, top ECO 5     648c696   ipw_top  routed    -19.7    -520     n/a      0         0     148,586    see text
+closing-05, top           648c696   ipw_top  signed    +3.7     0        +3.7     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -295,3 +301,12 @@ late bank's. The release runs of the three configurations passed at
 ``15d251d`` (release 1.1); the top's first one, beside the
 bank's, failed on levels and power and is not in the table.
 
+Closing 05 is the top's fifth ECO round on closing 04's databases
+(runs/closing-05.rst), for flat timing's hold miss between the levels and
+the skew across levels. Its routed rows are the flow's final report, whose
+worst path is ``qm_desc_ready`` (which sign-off counts from another
+register), except the first try's, whose -37.5 ps are the nobody flag's
+paths behind four delay buffers. The second try's sign-off ran on a copy of
+its database and failed on slack alone. The third try is the top's
+database; its sign-off passed on the frozen bank's views and on the late
+bank's.

@@ -27,16 +27,16 @@ ipw_bank_eco,timed_endpoints,10103
 ipw_bank_eco,wire_length_um,142888
 ipw_top,bench_read_latency_cycles,6
 ipw_top,bench_throughput_pct,100.2
-ipw_top,cell_area_um2,7443.91
+ipw_top,cell_area_um2,7447.78
 ipw_top,core_area_um2,148586
 ipw_top,die_area_um2,150708
 ipw_top,excepted_endpoints,50
 ipw_top,exceptions,7
-ipw_top,hold_slack_ns,0.001672
+ipw_top,hold_slack_ns,0.00368
 ipw_top,multicycles,3
 ipw_top,period_ns,0.941
-ipw_top,power_mw,368.409
-ipw_top,setup_slack_ns,0.002382
+ipw_top,power_mw,368.433
+ipw_top,setup_slack_ns,0.003658
 ipw_top,synth_cells,37325
 ipw_top,timed_endpoints,44233
-ipw_top,wire_length_um,940044
+ipw_top,wire_length_um,940128
