@@ -32,6 +32,7 @@ round 5, third try (sizing only)             05:19 - 05:59 routed, 0 violations
 top sign-off (``--record``)                  05:59 - 06:36 SIGNOFF PASS, 30
 flat timing, both banks                      06:05 - 06:14 FF passes; SS -2.32 ps
 scan shift of the routed top                 06:15 - 06:17 all chains pass
+``make top-late-gds``, top on the late bank  06:15 - 07:01 SIGNOFF PASS, 31
 ============================================ ============= ===================
 
 What the fourth round's layout showed
@@ -156,6 +157,13 @@ queue manager's releases among 150 closed packets taken within 14 cycles),
 coverage, mutants and faults passed. The run wrote the top's figures into
 ``runs/signoff.csv``.
 
+The top on the late bank's views: ``make top-late-gds`` (round 5's
+database, merged again with the late bank's GDS), then ``make
+signoff-top-late SIGNOFF_JOBS=6``: **SIGNOFF PASS, 31 passed** (the record
+check among them, against the figures that the run on the frozen bank
+wrote), setup +3.7 ps at SS and hold +3.7 ps at FF on the same worst
+paths, power 368.50 mW.
+
 Project scripts
 ---------------
 
@@ -195,6 +203,39 @@ Project scripts
 * Scan shift of the routed top (``make scan-sim-top``): chains 16 to 19
   shift (2,887, 2,886, 2,886 and 98 flops).
 * Four-state simulation (``make fourstate``): the three cases pass.
+
+Release runs and hand-off
+-------------------------
+
+``signoff run signoff/NAME.toml --release``, one at a time (the top's
+reads the bank's folder):
+
+================== ============= =========================================
+configuration      from - to     verdict
+================== ============= =========================================
+``ipw_bank``       03:59 - 04:10 SIGNOFF PASS, 29 passed (the record
+                                 compared: 15 of 15 figures)
+``ipw_bank_eco``   04:10 - 04:20 SIGNOFF PASS, 30 passed (the record
+                                 compared: 15 of 15 figures)
+``ipw_top``        06:41 - 07:20 SIGNOFF PASS, 31 passed (the record
+                                 compared: 17 of 17 figures; the faults
+                                 check planted its three faults)
+================== ============= =========================================
+
+The bank's two ran on the main checkout at ``3363a55`` with only the
+top's files changed (round 5's scripts, the Makefile, the top's
+configuration), so with the same inputs as at ``d1a0c02``; the top's ran at
+``d1a0c02``.
+
+``make handoff`` (07:21 to 07:24; the bank's and the late bank's views
+written again one corner a run, the same bytes, and the top's from round
+5): 29 files under ``build/handoff``, 515 MB, with ``SHA256SUMS``. It
+exited 0. The bank's LEF and its three Liberty views have the SHA-256 sums
+that the top's release run recorded for them.
+
+CI (``.ci/run`` on a clean clone of ``d1a0c02`` with an empty HOME, 07:06
+to 07:19): passed, flow and function both exit 0; the late change's
+patches apply (``make eco-hazard``).
 
 Not run
 -------

@@ -133,6 +133,8 @@ closing-05, ECO 5 second  none      ipw_top  routed    -27.1    -1,119   n/a    
 closing-05, top, 2nd try  none      ipw_top  failed    -3.1     -8.7     +3.6     0         0     148,586    see text
 closing-05, top ECO 5     648c696   ipw_top  routed    -19.7    -520     n/a      0         0     148,586    see text
 closing-05, top           648c696   ipw_top  signed    +3.7     0        +3.7     0         0     148,586    see text
+closing-05, top, late     648c696   ipw_top  signed    +3.7     0        +3.7     0         0     148,586    see text
+closing-05, release top   d1a0c02   ipw_top  signed    +3.7     0        +3.7     0         0     148,586    see text
 ========================= ========= ======== ========= ======== ======== ======== ========= ===== ========== =======
 
 Bank synthesis 01 mapped 9,479 cells (2,002 flops, 32 clock gates), 26%
@@ -309,4 +311,6 @@ register), except the first try's, whose -37.5 ps are the nobody flag's
 paths behind four delay buffers. The second try's sign-off ran on a copy of
 its database and failed on slack alone. The third try is the top's
 database; its sign-off passed on the frozen bank's views and on the late
-bank's.
+bank's, and the release runs of the three configurations passed (the
+bank's two on the same inputs before ``648c696``, the top's at
+``d1a0c02``).

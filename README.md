@@ -36,7 +36,7 @@ BANK_VIEW_SOURCE=6_final` reads up to date at `648c696`:
 |---|---|---|
 | bank sign-off | SIGNOFF PASS | PASS, 29 checks (release run, closing 05); setup +10.8 ps, hold +5.3 ps, 41.46 mW |
 | late-change bank sign-off | SIGNOFF PASS | PASS, 30 checks (release run, closing 05); setup +10.4 ps, hold +6.5 ps, 41.47 mW |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks (closing 05, `--record`); power 368.43 mW |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks (closing 05, `--record`), and 31 in the release run at `d1a0c02`; power 368.43 mW |
 | top setup, extracted | 0 or better | +3.7 ps at SS, +75.3 ps at TT, +112.2 ps at FF (`qm_desc_ready`); shift over 6.3 ns |
 | top hold, extracted | 0 or better | +3.7 ps at FF, +9.0 ps at TT, +11.7 ps at SS, both modes |
 | slew | at most 320 ps | met (311.1 ps worst at SS) |
@@ -51,9 +51,13 @@ BANK_VIEW_SOURCE=6_final` reads up to date at `648c696`:
 | flat timing, SS and FF, both modes | 0 or better | **-2.32 ps** at SS func on 2 endpoints (`qm_desc_ready`, TNS -4.56 ps); SS shift, FF func and FF shift pass (hold +3.68 ps at FF; between the levels +11.0 ps setup, +6.4 ps hold) |
 | flat timing with the late bank | 0 or better | **-2.18 ps** at SS func on 2 endpoints; the other three runs pass |
 | skew across levels | within 47 ps of the mean | 45.4 ps (373.8 to 463.0 ps, mean 419.3) |
+| top on the late bank's views | SIGNOFF PASS | PASS, 31 checks (`make signoff-top-late`, closing 05); setup +3.7 ps, hold +3.7 ps, 368.50 mW |
+| hand-off | every view | `make handoff` after the release runs (29 files with `SHA256SUMS`, closing 05) |
 
 Open, in `signoff/pending`: flat timing's setup miss above
-(`top_flat_timing`). The RTL that these figures judge has the 40-entry
+(`top_flat_timing`), 0.01 ps larger than closing 04's -2.31 ps on the same
+path and data arrival, since the port budget's reference register (the one
+nearest the mean arrival over both levels) now comes 1.6 ps later. The RTL that these figures judge has the 40-entry
 descriptor queue and the release router's turns between closed packets and
 the queue manager; the last layout that `make signoff` built and signed off
 from a clean clone is `94f54d4` (closing 02), whose RTL had neither.
@@ -71,8 +75,9 @@ late change's hazard run on the frozen and the patched RTL; the bank flow
 through placement with its placement gate, floorplan and scan check and
 scan shift simulation, each also on a bad case that must fail for its
 planted fault; and `signoff run --early` on the placed bank and the
-synthesized top. It passed on `9be2636` in a clean clone with an empty
-HOME (14 minutes); the commits of closing 05 have not been through it yet.
+synthesized top. It passed on `d1a0c02` in a clean clone with an empty
+HOME (13 minutes); the commit after it changes only records and this
+README.
 
 `make signoff` builds every level from a clean checkout to GDS, the late
 change included, signs each off and runs the project's own scripts (scan
