@@ -383,12 +383,12 @@ TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/ipw_top/$(TOP_ECO5_VARIANT)
 top-eco5: top-eco4
 	$(call eco_stage,$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO5_VARIANT) NUM_CORES=$(TOP_ECO3_CORES) IPW_ECO_REPAIR_DESIGN=,$(TOP_ECO4_RESULTS),$(TOP_ECO5_RESULTS),,$(TOP_ECO5_SETUP_MARGIN),,$(TOP_ECO_NEIGHBOUR_UM),$(TOP_ECO2_NEIGHBOUR_SPAN_UM),$(TOP_ECO5_PRE_TCL),,,,,$(TOP_ECO5_PRE_SOURCES))
 
-# The top as signed off and handed off: the routed top after its five ECO
-# rounds
+# The top that sign-off judges and the hand-off holds: the routed top after
+# its five ECO rounds
 TOP_FINAL_RESULTS = $(TOP_ECO5_RESULTS)
 TOP_FINAL_VARIANT = $(TOP_ECO5_VARIANT)
 
-# Pictures of the top as signed off: one at 6 pixels per um, and the
+# Pictures of the top that sign-off judges: one at 6 pixels per um, and the
 # README's small one at 2
 .PHONY: top-image
 top-image:

@@ -4,7 +4,7 @@ patience = 4
 
 # The bank's views: the routed bank after its timing ECO. CI's early run
 # takes the placed bank's instead (-D bank_views=...).
-# The top as signed off: the routed top after its five ECO rounds (make
+# The top that sign-off judges: the routed top after its five ECO rounds (make
 # top-eco5). A run on the routed top before its ECO takes
 # -D top_final=.../base.
 [vars]
