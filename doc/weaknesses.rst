@@ -292,11 +292,11 @@ so, with the commit.
   flat timing at FF with that view: 621 top endpoints, which the view read
   3.2 ps kinder on average and up to 10.9 ps (``u_registers/free_body``
   and ``free_head``, from the banks' free lists). The error differs by
-  path, since the bank's views leave out what the slew at its clk pin
-  costs inside it (above), so another bank or layout needs the comparison
-  again. The mend at the cause is a bank view that carries the pin's slew,
+  path, likely since the bank's views leave out what the slew at its clk
+  pin costs inside it (above; not traced path by path), so another bank
+  or layout needs the comparison again. The mend at the cause is a bank view that carries the pin's slew,
   or hold repair judged on the flat netlist; either changes the views or
-  the flow that the signed-off top was built with;
+  the flow that the top's sign-off passed on;
 * the ECO stage's setup repair (``flow/common/eco_timing.tcl``) times each
   net whose driver it resizes or that it buffers without parasitics
   (EST-0027, wire load models), so its last figure reads the long wires of

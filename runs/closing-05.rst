@@ -60,10 +60,11 @@ and up to 10.9 ps more into ``u_registers/free_body`` and ``free_head``,
 whose paths start at the banks' free-list counters; on flat timing's only
 miss, ``u_bank_2/u_walk/walk_out_index[0]`` into
 ``u_walk_ring/walk_in_index[24]``, 4.3 ps (sign-off read it 1.9 ps kinder
-than flat timing). The error is the bank's view's, as doc/weaknesses.rst
-has it: its clock-to-output arcs leave out what the slew at the clk pin
-costs inside the bank. It differs by path, so a margin that covers it is
-the largest error measured, not the one path's.
+than flat timing). The likely cause is the bank's view, as
+doc/weaknesses.rst has it: its clock-to-output arcs leave out what the slew
+at the clk pin costs inside the bank; it was not traced path by path. The
+error differs by path, so a margin that covers it is the largest error
+measured, not the one path's.
 
 Round 5
 -------
