@@ -76,8 +76,9 @@ through placement with its placement gate, floorplan and scan check and
 scan shift simulation, each also on a bad case that must fail for its
 planted fault; and `signoff run --early` on the placed bank and the
 synthesized top. It passed on `d1a0c02` in a clean clone with an empty
-HOME (13 minutes); the commits after it change only records, this README
-and comments in the Makefile and the top's sign-off configuration.
+HOME (13 minutes); the commits after it change only records, documents,
+this README and comments in the Makefile and the top's sign-off
+configuration.
 
 `make signoff` builds every level from a clean checkout to GDS, the late
 change included, signs each off and runs the project's own scripts (scan
